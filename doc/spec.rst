@@ -1,0 +1,762 @@
+.. ===========================================================================
+.. spec.rst : gunma-vep block specification
+.. ===========================================================================
+
+=====================================
+gunma-vep viscoelastic propagator
+=====================================
+
+1 Design
+========
+
+gunma-vep advances one strip of a 2D P-SV viscoelastic model by one time
+step while the strip streams through it. A strip is ``TILE_COUNT`` cells wide
+(16 as built) and any number of rows long. Each of the ``TILE_COUNT`` tiles
+owns one column of the strip. A tile keeps the rows of its column that the
+4th-order z differences need, exchanges halo values with the tiles of the two
+columns on either side, and updates one cell every 8-cycle slot with four
+24x18 multiply-add lanes. The control top receives the strip on a 1,024-bit
+AXI4-Stream port, stages rows in 12 SRAMs, delivers every tile its cell record
+once per slot, collects the results into 9 SRAMs and returns them on a second
+1,024-bit AXI4-Stream port. One row enters and one row leaves every slot, so
+the cluster computes ``TILE_COUNT`` cells per 8 cycles at 1.0 GHz.
+
+The design has two sign-off levels. The tile ``vep_tile`` is hardened once
+and placed ``TILE_COUNT`` times under the top ``gunma_vep``.
+
+The levels are listed below.
+
+========  ===========  ===============================  ==================
+Level     Module       Content                          Planned cells
+========  ===========  ===============================  ==================
+Top       gunma_vep    stream ports, FIFOs, sequencing  15,000 of its own
+Tile      vep_tile     one column of the strip          22,000
+========  ===========  ===============================  ==================
+
+The tile count is the parameter ``TILE_COUNT`` of ``gunma_vep``. It takes
+whole tile rows of four, so 12 or 16. It was set to 16 after the first
+synthesis because ``TILE_COUNT`` tiles plus the top then lie nearer 370,000
+cells (section 12.1).
+
+2 Numbers and formats
+=====================
+
+2.1 Fields, memory variables and parameters
+-------------------------------------------
+
+A cell carries five fields, nine memory variables and six parameters. Fields
+are 24-bit two's-complement integers. Memory variables are 16-bit
+two's-complement integers. Parameters are 16-bit unsigned integers.
+
+The cell record is laid out as follows (bit 0 is the least significant bit).
+
+=========  ==========  ==========================================================
+Bits       Name        Meaning
+=========  ==========  ==========================================================
+23:0       vx          x velocity at (i+1/2, k)
+47:24      vz          z velocity at (i, k+1/2)
+71:48      txx         normal stress at (i, k)
+95:72      tzz         normal stress at (i, k)
+119:96     txz         shear stress at (i+1/2, k+1/2)
+135:120    rxx0        memory variable of txx, mechanism 0
+151:136    rxx1        memory variable of txx, mechanism 1
+167:152    rxx2        memory variable of txx, mechanism 2
+183:168    rzz0        memory variable of tzz, mechanism 0
+199:184    rzz1        memory variable of tzz, mechanism 1
+215:200    rzz2        memory variable of tzz, mechanism 2
+231:216    rxz0        memory variable of txz, mechanism 0
+247:232    rxz1        memory variable of txz, mechanism 1
+263:248    rxz2        memory variable of txz, mechanism 2
+279:264    bx          buoyancy at the vx point
+295:280    bz          buoyancy at the vz point
+311:296    pm          unrelaxed P-wave modulus
+327:312    sm          unrelaxed shear modulus
+343:328    tp          P relaxation strength
+359:344    ts          S relaxation strength
+=========  ==========  ==========================================================
+
+The result record of a cell is bits 263:0 of the same layout, with the
+updated values.
+
+Index i is the column (the tile index, 0 to ``TILE_COUNT`` - 1) and k is the
+row within the strip (0 first). The staggered positions are those of the
+table. Every field has its own binary scale, and the nine memory variables
+share one scale (section 2.4).
+
+2.2 Narrowing
+-------------
+
+Every narrowing in the design is the function ``nrs(x, s, w)``. It divides the
+integer x by 2^s, rounds to nearest with ties away from zero, and saturates the
+result to the w-bit two's-complement range. For s = 0 it only saturates.
+
+::
+
+    nrs(x, s, w) = sat_w( (x + 2^(s-1) - [x < 0]) >> s )     for s > 0
+    nrs(x, 0, w) = sat_w( x )
+    sat_w(y)     = min(max(y, -2^(w-1)), 2^(w-1) - 1)
+
+``>>`` is an arithmetic shift (floor division). The bias term gives ties away
+from zero: nrs(3, 1, 24) = 2 and nrs(-3, 1, 24) = -2. Nothing in the design
+wraps. Sums are held exactly, with one guard bit for each doubling of the
+number of terms, before the narrowing that follows them. The rule follows the
+multiply-accumulate sizing of *Quantized Gemmini: A Design Space Exploration
+of Integer Precision in DNN Acceleration*, section 4.3 (a sum of N products of
+two n-bit operands needs 2n + ceil(log2 N) bits); every product here is kept
+at its full 42 bits.
+
+2.3 Differences
+---------------
+
+The 4th-order staggered difference of four consecutive values f0, f1, f2, f3
+along one axis is formed exactly as an integer, scaled by 24:
+
+::
+
+    D(f0, f1, f2, f3) = 27 * (f2 - f1) - (f3 - f0)
+
+The factor 1/(24 dx) is part of the coefficients. With 24-bit inputs D fits
+in 30 bits. The forward and backward forms at index j are:
+
+::
+
+    Dp(f, j) = D(f[j-1], f[j],   f[j+1], f[j+2])
+    Dm(f, j) = D(f[j-2], f[j-1], f[j],   f[j+1])
+
+A value outside the strip (a column below 0 or above ``TILE_COUNT`` - 1, or a
+row of another strip) reads as zero. New velocities of a row outside the strip
+also read as zero.
+
+2.4 Scales and derived shifts
+-----------------------------
+
+The configuration gives each field f a binary scale E_f, and the memory
+variables a scale E_r. These are signed 6-bit integers: the real value of a
+field is F * 2^E_f. The configuration also gives three coefficient scales,
+q_v, q_s and q_r (unsigned 6-bit), for the velocity, elastic-stress and
+strain-term products.
+
+The tile derives the following shift amounts from the scales once per
+configuration set. ``clamp(x, lo, hi)`` limits x to the range.
+
+===========  ===================================================  ===========
+Shift        Value                                                Range
+===========  ===================================================  ===========
+m_x          max(E_txx, E_txz)                                    -
+m_z          max(E_txz, E_tzz)                                    -
+m_d          max(E_vx, E_vz)                                      -
+s_x_txx      clamp(4 + m_x - E_txx, 0, 31)                        5 bits
+s_x_txz      clamp(4 + m_x - E_txz, 0, 31)                        5 bits
+s_z_txz      clamp(4 + m_z - E_txz, 0, 31)                        5 bits
+s_z_tzz      clamp(4 + m_z - E_tzz, 0, 31)                        5 bits
+s_vx         clamp(4 + m_d - E_vx, 0, 31)                         5 bits
+s_vz         clamp(4 + m_d - E_vz, 0, 31)                         5 bits
+k_vx         clamp(q_v + E_vx - m_x, 0, 47)                       6 bits
+k_vz         clamp(q_v + E_vz - m_z, 0, 47)                       6 bits
+k_xx         clamp(q_s + E_txx - m_d, 0, 47)                      6 bits
+k_zz         clamp(q_s + E_tzz - m_d, 0, 47)                      6 bits
+k_xz         clamp(q_s + E_txz - m_d, 0, 47)                      6 bits
+k_th         clamp(q_r + E_r - m_d, 0, 47)                        6 bits
+u_xx         clamp(E_txx - E_r, 0, 31)                            5 bits
+u_zz         clamp(E_tzz - E_r, 0, 31)                            5 bits
+u_xz         clamp(E_txz - E_r, 0, 31)                            5 bits
+===========  ===================================================  ===========
+
+The s shifts bring two difference terms to one exponent before they are added.
+The k shifts bring a product to the exponent of its target. The u shifts bring
+the memory variables to the exponent of their stress. A clamp is reached only
+for scales that no host should choose (a memory-variable scale above its
+stress scale, for instance); the result is then still the one given here.
+
+2.5 Update equations
+--------------------
+
+One pass computes, for every cell of the strip, the new velocities from the
+old stresses, then the new stresses and memory variables from the new
+velocities. Below, (i, k) is omitted where it is the cell's own position.
+
+Coefficients (``vep_coefficient``) come from the parameters and the time step
+dt (16-bit unsigned) of the configuration:
+
+::
+
+    cvx = nrs(bx * dt, 14, 18)        cvz = nrs(bz * dt, 14, 18)
+    cp  = nrs(pm * dt, 14, 18)        cs  = nrs(sm * dt, 14, 18)
+    rp  = nrs(pm * tp, 14, 18)        rs  = nrs(sm * ts, 14, 18)
+
+All six are non-negative and at most 2^17 - 1.
+
+Velocity operands and velocities:
+
+::
+
+    ox  = sat24( nrs(Dp_x(txx), s_x_txx, 24) + nrs(Dm_z(txz), s_x_txz, 24) )
+    oz  = sat24( nrs(Dm_x(txz), s_z_txz, 24) + nrs(Dp_z(tzz), s_z_tzz, 24) )
+    vx' = sat24( vx + nrs(cvx * ox, k_vx, 24) )
+    vz' = sat24( vz + nrs(cvz * oz, k_vz, 24) )
+
+Dp_x and Dm_x run over the columns of one row, Dp_z and Dm_z over the rows of
+one column. Strain operands from the new velocities:
+
+::
+
+    exx = nrs(Dm_x(vx'), s_vx, 24)
+    ezz = nrs(Dm_z(vz'), s_vz, 24)
+    div = sat24( exx + ezz )
+    exz = sat24( nrs(Dp_z(vx'), s_vx, 24) + nrs(Dp_x(vz'), s_vz, 24) )
+
+Strain terms of the memory variables and elastic increments:
+
+::
+
+    thxx = nrs(rp * div - 2 * rs * ezz, k_th, 24)
+    thzz = nrs(rp * div - 2 * rs * exx, k_th, 24)
+    thxz = nrs(rs * exz, k_th, 24)
+    elxx = nrs(cp * div - 2 * cs * ezz, k_xx, 24)
+    elzz = nrs(cp * div - 2 * cs * exx, k_zz, 24)
+    elxz = nrs(cs * exz, k_xz, 24)
+
+Memory variables, for c in (xx, zz, xz) and mechanism l in 0, 1, 2, with the
+mechanism constants a_l and b_l (18-bit signed) of the configuration:
+
+::
+
+    rc_l' = nrs(a_l * rc_l + b_l * thc, 17, 16)
+
+Stresses:
+
+::
+
+    txx' = sat24( txx + elxx + nrs(rxx0' + rxx1' + rxx2', u_xx, 24) )
+    tzz' = sat24( tzz + elzz + nrs(rzz0' + rzz1' + rzz2', u_zz, 24) )
+    txz' = sat24( txz + elxz + nrs(rxz0' + rxz1' + rxz2', u_xz, 24) )
+
+Every product above has a 24-bit signed operand and an 18-bit signed
+coefficient. ``2 * rs * ezz`` is the product rs * ezz shifted left by one
+inside the exact sum. The memory variables are the standard-linear-solid
+recursions with dt folded into b_l, so that their sum enters the stress
+directly.
+
+The result record carries vx', vz', txx', tzz', txz' and the nine rc_l'.
+
+2.6 Boundary rule
+-----------------
+
+The configuration has one boundary bit for each side of the strip: west
+(column 0), east (column ``TILE_COUNT`` - 1), first row and last row. Values
+outside the strip always read as zero (section 2.3). Where a side's bit is
+set, the cells on that edge are held: every value of their result record
+equals the input. The velocities of a held cell are held when they are
+formed, so that its neighbours use the held values.
+
+2.7 Products per cell
+---------------------
+
+The lanes form 28 products per cell: 2 for the velocities, 8 for the strain
+terms and elastic increments (rp * div, rs * ezz, rs * exx, rs * exz,
+cp * div, cs * ezz, cs * exx, cs * exz) and 18 for the memory variables.
+Four lanes over 8 cycles give 32 slots, so 4 are free. The six coefficient
+products use the coefficient multiplier, not the lanes. Differences use
+shifts and adders, and scales are shifts.
+
+3 Stream interface
+==================
+
+Both stream ports are AXI4-Stream with 1,024-bit data. ``doc/interface.rst``
+gives every port and every outcome; this section gives the framing.
+
+3.1 Beats and strips
+--------------------
+
+A data beat carries two adjacent cells of one row: cell 2b at bits 359:0 and
+cell 2b+1 at bits 719:360, for beat b of the row. Bits 1023:720 are ignored.
+A row is ``TILE_COUNT``/2 beats (8 as built), in order b = 0, 1, ... A strip
+is a packet of whole rows in row order; ``s_axis_tlast`` marks its last beat.
+
+The output has the same framing with result records: cell 2b at bits 263:0,
+cell 2b+1 at bits 527:264, bits 1023:528 zero. ``m_axis_tlast`` marks the last
+beat of the strip's last row. The output of a strip has exactly as many rows
+as were processed (section 3.4), in the same order.
+
+3.2 Configuration packets
+-------------------------
+
+A beat with ``s_axis_tuser`` high is a configuration beat. A configuration
+packet is one such beat with ``s_axis_tlast`` high. Its layout is:
+
+===========  ========  ======================================================
+Bits         Name      Meaning
+===========  ========  ======================================================
+17:0         a0        recursion coefficient, mechanism 0 (signed, 2^-17)
+35:18        a1        recursion coefficient, mechanism 1
+53:36        a2        recursion coefficient, mechanism 2
+71:54        b0        strain coefficient, mechanism 0 (signed, 2^-17)
+89:72        b1        strain coefficient, mechanism 1
+107:90       b2        strain coefficient, mechanism 2
+123:108      dt        time step (unsigned)
+129:124      e_vx      scale of vx (signed)
+135:130      e_vz      scale of vz
+141:136      e_txx     scale of txx
+147:142      e_tzz     scale of tzz
+153:148      e_txz     scale of txz
+159:154      e_r       scale of the memory variables
+165:160      q_v       velocity coefficient scale (unsigned)
+171:166      q_s       elastic coefficient scale (unsigned)
+177:172      q_r       strain-term coefficient scale (unsigned)
+178          bnd_w     hold column 0
+179          bnd_e     hold the last column
+180          bnd_f     hold the first row
+181          bnd_l     hold the last row
+197:182      rows      rows of a strip; 0 means that only tlast ends a strip
+1023:198     -         ignored
+===========  ========  ======================================================
+
+A packet takes effect for the next strip whose first beat is accepted after
+it. The design holds two configuration sets. A packet is written into the set
+that the newest strip does not use, so a packet that no strip has used yet is
+replaced by a later one. If rows that use that set are still in the
+input FIFO or in the tiles, the packet is kept in ``vep_config`` and
+``s_axis_tready`` stays low until the last of those rows has been written to
+the output FIFO. Rows of one strip always use one set.
+
+Configuration beats never enter the input FIFO, so one can arrive between the
+beats of a strip. It then applies to the strip after the one in progress.
+
+3.3 Malformed input
+-------------------
+
+Every malformed case has one outcome, and none stops the design.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+Configuration beat with tlast low           The beat and every further configuration beat up
+                                            to and including one with tlast high are dropped.
+Data beats before any configuration since   The beats up to and including tlast are dropped.
+reset                                       No output.
+Strip shorter than ``rows``                 The strip ends at tlast and is processed with the
+                                            rows received.
+Strip longer than ``rows``                  The strip ends after ``rows`` rows. Later beats up
+                                            to and including tlast are dropped.
+Partial last row (tlast inside a row)       The row is completed with zero cells and processed
+                                            as the strip's last row.
+==========================================  ===================================================
+
+3.4 Rows processed
+------------------
+
+A strip of N rows gives N output rows. Its last row is the row that holds
+tlast or row ``rows`` - 1, whichever comes first. The first-row and last-row
+boundary bits refer to these rows.
+
+4 Tile
+======
+
+4.1 Units
+---------
+
+The tile contains these units.
+
+===================  =====================================================
+Unit                 Function
+===================  =====================================================
+vep_tile_slice       Captures the tile's record halves from the input slice
+                     and forwards the slice north. Passes the result slice
+                     west and inserts the tile's own result halves.
+vep_tile_control     Position, slot phase, clock-gate enable, reset
+                     alignment, chain registers, configuration sets and
+                     derived shifts.
+vep_halo             Halo capture registers and select muxes on all edges.
+vep_zwindow          Rows of the column that the z differences need, with
+                     their strip tags.
+vep_diff             Constant-coefficient differences and operand
+                     narrowing.
+vep_lane (4)         24x18 multiply-add lane, three pipeline stages.
+vep_coefficient      Per-cell coefficient products (one 18x18 multiplier).
+vep_lane_schedule    Operand selection and accumulator control over the slot.
+vep_requant          Rounding, saturation and cast to 24 or 16 bits.
+===================  =====================================================
+
+4.2 Position and serpentine order
+---------------------------------
+
+The tiles form a grid of ``TILE_COUNT``/4 tile rows (j, south to north) and
+four tile columns (x, west to east). The top ties the position of tile row 0
+to (0, x); each tile passes its position north with the row incremented. Tile
+(j, x) owns strip column
+
+::
+
+    c = 4j + x          for even j
+    c = 4j + 3 - x      for odd j
+
+so that adjacent columns sit in adjacent tiles. The edges that face the next
+column (c + 1) and the previous column (c - 1) follow from the position:
+
+=========  ==========================  ==========================
+Tile row   Next-column edge            Previous-column edge
+=========  ==========================  ==========================
+even j     east, north at x = 3        west, south at x = 0
+odd j      west, north at x = 0        east, south at x = 3
+=========  ==========================  ==========================
+
+Every tile-to-tile net joins an output to the partner input on the facing edge
+of the neighbour (east to west, north to south).
+
+4.3 Slot and pipeline
+---------------------
+
+Every tile and the top run one free-running slot phase counter (0 to 7),
+aligned by the reset (section 7). A slot is the 8 cycles from phase 0 to
+phase 7. The top grants or holds each slot. In a held slot every pipeline
+register of the tiles, of the slices and of the top's distribution and
+collection logic keeps its value: they sit behind clock gates whose enable is
+the slot's grant. The chains, the phase counters and the configuration
+registers run in every cycle.
+
+All pipeline timing below counts granted cycles only. Slot s is the s-th
+granted slot and cycle 8s + p is its phase p.
+
+In granted slot s the top reads the record of lead row L(s) and delivers it
+to the tiles (section 5.4). Every tile loads the record into its working
+registers at the end of phase 3 of slot s + 1. Tile cycle t0 of that record
+is phase 4 of slot s + 1, and the record's computation runs for 24 tile
+cycles. A new record is loaded every 8 cycles, so three records are in flight
+in each tile.
+
+4.4 Rows of a record
+--------------------
+
+The record of lead row L holds rows of three different lags. The z-window
+depth D is 4:
+
+==================  ============  =========================================
+Group               Row           Use
+==================  ============  =========================================
+Fields              L             enter the z-window
+Buoyancies          V = L - 2     velocities formed in this record
+Memory variables,   S = L - 4     stresses and memory variables formed in
+moduli, relaxation                this record
+==================  ============  =========================================
+
+Each record forms vx' and vz' of row V and the stresses and memory variables
+of row S. Row S needs vx' of rows S-1 to S+2, and S+2 = V, so the chain
+velocity, strain, memory variable, stress runs inside one record.
+
+4.5 Z-window
+------------
+
+The z-window holds, for the tile's column, the old fields of rows L to L-4,
+the new velocities of rows L-2 to L-6 and the attributes of rows L to L-6.
+It shifts by one row when a record is loaded. A row's attributes are its
+valid bit, 3-bit strip tag, configuration set, first-row and last-row flags,
+all from the control chain (section 4.8). A difference that reaches a row
+whose valid bit is clear or whose tag differs from that of the row being
+formed reads zero there. Valid bits are cleared by reset, so the first strip
+after reset needs no flush.
+
+The strip tag counts strips modulo 8. A difference spans at most 5 rows, so
+two different strips within its reach never share a tag.
+
+4.6 Halo exchange
+-----------------
+
+Each tile sends the four values that its neighbours' x differences need, in
+the first four tile cycles of a record, on its own links:
+
+=========  =============  =====================
+Cycle      Value          Row
+=========  =============  =====================
+t0         txx            V (old)
+t0 + 1     txz            V (old)
+t0 + 2     vx'            S (formed two records earlier)
+t0 + 3     vz'            S
+=========  =============  =====================
+
+Every link is 24 bits, launched from a flop and captured in a flop in the next
+cycle, with at most a select mux between. The tile keeps one capture register
+for the previous column and one for the next column, each loaded through the
+mux from the edge that the position names. The previous-column register
+drives the forward output of every edge that can face the next column, and
+the next-column register those that can face the previous one, so a value
+reaches the tile two columns away one cycle after its neighbour. Values for
+columns c-2, c-1, c+1 and c+2 are held for the record. Each edge has its own
+output registers, so the forward register of an edge that can face either
+side is loaded through the mux that the position sets. A tile at an end of the
+strip receives zero for its missing neighbours, because the top ties the
+unused edge inputs of the array to zero.
+
+4.7 Cycle table
+---------------
+
+The chain of one record, in tile cycles, is given below. The lane schedule
+(section 4.9) places every product.
+
+======  ===========================================================
+Cycle   Step
+======  ===========================================================
+t0      working registers loaded; own links send txx(V)
+t0-t4   halo values of row V and row S arrive
+t2-t8   coefficient products
+t4-t10  velocity operands, velocity products, vx'(V), vz'(V)
+t5-t12  strain operands (exz waits for vx'(V))
+t8-t16  strain terms and elastic increments
+t12-t19 memory-variable products and narrowing
+t16-t20 stress sums and narrowing
+t20-t24 result halves inserted into the result slice
+======  ===========================================================
+
+The result of the record loaded at the end of phase 3 of slot s + 1 is
+inserted in slot s + 4: tile x inserts half h (0: bits 131:0, 1: bits
+263:132) of its result record in phase x + h. The last half leaves at tile
+cycle t24, which is the 24-cycle bound that the z-window depth sets: by then
+the old stresses of row S have left the z-window's last stage.
+
+4.8 Chains and slices
+---------------------
+
+The control chain word (8 bits) for slot n is loaded by the top at the end of
+phase 2 of slot n - 1 and held for 8 cycles:
+
+=====  ===========  ============================================
+Bit    Name         Meaning
+=====  ===========  ============================================
+0      go           the next slot is granted
+1      row_valid    the next slot's lead row is a strip row
+2      row_set      its configuration set
+5:3    row_tag      its strip tag
+6      row_first    it is the strip's first row
+7      row_last     it is the strip's last row
+=====  ===========  ============================================
+
+Each tile registers the chain word, drives the register north, and delays it
+by 3 - j further cycles, so every tile sees the top's word four cycles after
+the top's register. The tile samples the delayed word in phase 7 of slot
+n - 1 and applies go to slot n. The row attributes describe the lead row of the
+record read in slot n.
+
+The configuration chain word (24 bits) is {valid, set, addr[3:0],
+data[17:0]}. Words 0 to 10 are bits 18a+17 to 18a of the configuration beat
+(a is the address); word 11 holds the last column index (``TILE_COUNT`` - 1)
+in bits 3:0. Each tile registers the word, drives it north and writes
+data into word addr of set ``set`` when valid. The top sends the 12 words of a
+set on every column and grants no slot for a strip of that set until four
+cycles after the last word.
+
+The input slice of tile column x (184 bits) is {valid, half, row[1:0],
+data[179:0]}. A tile captures the half that names its row into a staging
+register, registers the slice and drives it north. Every half of the record
+read in slot s reaches its tile between phase 4 of slot s and phase 3 of slot
+s + 1, and the halves of the next record arrive after that.
+
+The result slice of tile row j (133 bits) is {valid, data[131:0]}. It enters
+tile (j, 3) from the east (tied to zero by the top) and leaves tile (j, 0) to
+the west. Each tile registers it and replaces it with its own half in its
+insertion phases. The top captures cell x half h of tile row j in phase
+2x + h + 1 of slot s + 4 (phase 0 of slot s + 5 for x = 3, h = 1).
+
+4.9 Lane schedule
+-----------------
+
+.. The lane schedule table is section 4.9 of this document once the tile RTL
+.. fixes it.
+
+4.10 Tile ports
+---------------
+
+The tile's ports are listed below. Bit fields of the buses are given in
+section 4.8. Every output on one edge lies on the track of its partner input on
+the opposite edge.
+
+======================================  =====  =====  ================================
+Port                                    Dir    Width  Function
+======================================  =====  =====  ================================
+clk                                     in     1      core clock (south edge)
+south_rst_n, north_rst_n                in/out 1      reset chain
+south_scan_en, north_scan_en            in/out 1      scan enable chain
+south_position, north_position          in/out 4      {row[1:0], x[1:0]}; row + 1 north
+south_control, north_control            in/out 8      control chain
+south_config, north_config              in/out 24     {valid, set, addr[3:0], data[17:0]}
+south_slice, north_slice                in/out 184    {valid, half, row[1:0], data[179:0]}
+east_result, west_result                in/out 133    {valid, data[131:0]}
+EDGE_own_in, EDGE_own_out               in/out 24     own halo link, EDGE in north,
+                                                      south, east, west
+EDGE_fwd_in, EDGE_fwd_out               in/out 24     forward halo link, every edge
+south_scan_in, north_scan_out           in/out 2      north-running scan chains
+north_scan_in, south_scan_out           in/out 2      south-running scan chains
+======================================  =====  =====  ================================
+
+The scan outputs are driven low in the RTL; the flow stitches the chains.
+
+5 Top
+=====
+
+5.1 Units
+---------
+
+The top contains these units.
+
+================  ==========================================================
+Unit              Function
+================  ==========================================================
+vep_stream_in     Input registers, beat decode, configuration and data split,
+                  row framing, writes to the input SRAMs as a FIFO of 16 rows.
+vep_config        Configuration decoder, two sets, set allocation and the
+                  configuration chain.
+vep_sequencer     Slot phase, grant or hold of every slot, strip start and
+                  end, drain rows, row history, reset stretch.
+vep_distribute    Reads the input SRAMs and drives the four column slices.
+vep_collect       Receives the row result slices and writes the output SRAMs
+                  as a FIFO of 16 rows.
+vep_stream_out    Reads the output SRAMs into output registers and drives
+                  ``m_axis_*``.
+vep_sram_128x64   Wrapper around fakeregfile_128x64.
+vep_clock_gate    Wrapper around ICGx1_ASAP7_75t_R.
+================  ==========================================================
+
+5.2 Input FIFO
+--------------
+
+The input FIFO holds 16 rows. A row takes 8 addresses (``TILE_COUNT``/2 of
+them used), and every SRAM word holds two cells of one record group:
+
+=========  ======  ==========================================================
+Group      SRAMs   Word content (beat b)
+=========  ======  ==========================================================
+Fields     4       fields of cells 2b and 2b+1 (240 of 256 bits)
+Memory     5       memory variables of cells 2b and 2b+1 (288 of 320 bits)
+Buoyancy   1       bx, bz of cell 2b, then of cell 2b+1
+Moduli 0   1       pm, sm, tp, ts of cell 2b
+Moduli 1   1       pm, sm, tp, ts of cell 2b+1
+=========  ======  ==========================================================
+
+Every SRAM has its own read address, so each group is read at the lag of
+section 4.4: fields of row L, buoyancies of row L-2, the rest of row L-4. A
+row is kept until its last group has been read. A row slot being written is
+never one being read, so a read and a write of one address in one cycle do
+not occur.
+
+5.3 Grant rule
+--------------
+
+``vep_sequencer`` decides each slot during the slot before it. A slot is
+granted when all of the following hold:
+
+1. its lead row is available: the next row of the strip in progress is
+   complete in the FIFO, or a drain row is due (rule 3), or a new strip may
+   start (rule 4);
+2. the output FIFO has room for every strip row in flight, this one included;
+3. the configuration set of the lead row has been delivered to the tiles.
+
+A held slot freezes the pipeline (section 4.3). The rules for strip
+boundaries are:
+
+3. When every row of a strip has entered and no new strip may start, the
+   sequencer grants drain rows (lead rows with ``row_valid`` low). A strip
+   is out of the array 9 granted slots after its last row entered (P = 9).
+4. A new strip may start when the pipeline holds no unfinished strip and the
+   FIFO holds min(10, its rows) complete rows, or when an unfinished strip
+   needs p more slots and the FIFO holds min(p, its rows) complete rows of
+   the new strip. Its rows are then known to push the earlier strip out.
+   "Its rows" counts all rows of the strip when its last row is in the FIFO.
+5. Inside a strip no drain row is ever granted. A missing row inside a strip
+   holds the slot.
+
+Rule 4 builds a backlog of 10 rows at the first start, so that strips with
+both stream ports ready follow each other with every slot granted. The FIFO
+holds at most 10 complete waiting rows while five earlier rows wait for their
+lagged reads, so P must stay below 10.
+
+5.4 Distribution
+----------------
+
+In granted slot s, ``vep_distribute`` reads word w_k of the lead row's groups
+in phase k, in the order w = 7, 6, 4, 5, 3, 2, 0, 1 (far tile rows first, the
+two column pairs alternating). At 12 tiles the order is 4, 5, 3, 2, 0, 1 in
+phases 0 to 5. Word w holds the cells of tile row floor(w/2); beat 2j serves
+tile columns 0 and 1 of an even row j, and columns 3 and 2 of an odd row
+(section 4.2). Each column slice so carries one half record per cycle, and
+tile row j receives its halves j cycles after the top's slice register.
+
+5.5 Collection and output
+-------------------------
+
+``vep_collect`` captures the row result slices at the phases of section 4.8,
+pairs the cells of each beat and writes the 9 output SRAMs (4 for fields, 5
+for memory variables). A row result is written only for a lead row whose
+``row_valid`` was set, and the top records whether it is its strip's last row.
+``vep_stream_out`` reads complete rows in beat order and drives ``m_axis_*``,
+with ``m_axis_tlast`` on the last beat of a strip's last row.
+
+5.6 Top ports
+-------------
+
+The top's ports are listed below.
+
+==================  =====  =====  ==============================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================
+clk                 in     1      core clock
+rst_n               in     1      synchronous reset, active low
+s_axis_tdata        in     1024   input stream data (south edge)
+s_axis_tvalid       in     1      input beat valid
+s_axis_tready       out    1      input beat accepted
+s_axis_tlast        in     1      last beat of a strip or of a packet
+s_axis_tuser        in     1      configuration beat
+m_axis_tdata        out    1024   output stream data (west edge)
+m_axis_tvalid       out    1      output beat valid
+m_axis_tready       in     1      output beat accepted
+m_axis_tlast        out    1      last beat of a strip
+scan_en             in     1      scan shift enable
+scan_in             in     8      scan chain inputs
+scan_out            out    8      scan chain outputs
+==================  =====  =====  ==============================================
+
+6 Configuration sets
+====================
+
+Each set holds the fields of the configuration beat. The top keeps ``rows``
+and the boundary bits; the tiles keep words 0 to 11 (section 4.8) and derive
+the shifts of section 2.4. A set is in use from the acceptance of the first
+beat of a strip that uses it until that strip's last result row has been
+written to the output FIFO. A packet for a set in use waits (section 3.2).
+
+7 Reset
+=======
+
+``rst_n`` is synchronous and active low. The top registers it. Its control
+state stays in reset while any of the last five registered samples is low,
+and leaves reset in the same cycle as the tiles. The tiles receive the
+registered reset on the chain and delay it by 3 - j cycles, so every tile
+leaves reset in the same cycle, four cycles after the top's register.
+``s_axis_tready`` and ``m_axis_tvalid`` are low while the top is in reset.
+
+Only control state is reset: valid bits, phase counters, strip tags, FIFO
+pointers, the grant chain, configuration valid flags and the malformed-packet
+state. Both configuration sets become invalid. A strip in flight is lost and
+produces no further output. Every clock gate is open while its reset is
+asserted, so a held slot cannot keep stale control state through a reset.
+Datapath registers are not reset and never reach an output before they are
+written.
+
+A reset of any length, one cycle included, has this effect. No port accepts a
+transfer while the logic behind it is in reset, and a transfer offered in the
+first cycle after reset is accepted if the logic can take it.
+
+8 Clocks and test
+=================
+
+The only clock is ``clk``, named ``core_clk`` in every SDC: 1.0 GHz in mode
+``func`` and 100 MHz in mode ``scan_shift``. Both clocks of every SRAM
+(``wclk``, ``rclk``) are tied to it.
+
+Scan is full scan with muxed-D scan flops (``SDFHx1``). The tile has four
+chains, two running north and two running south, declared in its RTL as ports.
+At the top each tile column carries two chains that run up through its tiles
+and back down, and the top's own registers join them, for 8 chains
+(``scan_in[7:0]``, ``scan_out[7:0]``). ``scan_en`` is 0 by case analysis in
+``func`` and free in ``scan_shift``. Clock gates take ``scan_en`` on their test
+enable.
+
+.. Sections 9 to 12 (floorplan, clock tree, timing, power and sizes) follow
+.. the first placement.
