@@ -262,8 +262,9 @@ shifts and adders, and scales are shifts.
 3 Stream interface
 ==================
 
-Both stream ports are AXI4-Stream with 1,024-bit data. ``doc/interface.rst``
-gives every port and every outcome; this section gives the framing.
+Both stream ports are AXI4-Stream with 1,024-bit data. The interface
+description of the block gives every port and every outcome. This section
+gives the framing.
 
 3.1 Beats and strips
 --------------------
@@ -332,8 +333,7 @@ Case                                        Outcome
 ==========================================  ===================================================
 Configuration beat with tlast low           The beat and every further configuration beat up
                                             to and including one with tlast high are dropped.
-Data beats before any configuration since   The beats up to and including tlast are dropped.
-reset                                       No output.
+Data before any configuration since reset   The beats up to and including tlast are dropped.
 Strip shorter than ``rows``                 The strip ends at tlast and is processed with the
                                             rows received.
 Strip longer than ``rows``                  The strip ends after ``rows`` rows. Later beats up
@@ -492,23 +492,24 @@ unused edge inputs of the array to zero.
 The chain of one record, in tile cycles, is given below. The lane schedule
 (section 4.9) places every product.
 
-======  ===========================================================
-Cycle   Step
-======  ===========================================================
-t0      working registers loaded; own links send txx(V)
-t0-t4   halo values of row V and row S arrive
-t2-t8   coefficient products
-t4-t10  velocity operands, velocity products, vx'(V), vz'(V)
-t5-t12  strain operands (exz waits for vx'(V))
-t8-t16  strain terms and elastic increments
-t12-t19 memory-variable products and narrowing
-t16-t20 stress sums and narrowing
-t20-t24 result halves inserted into the result slice
-======  ===========================================================
+========  =========================================================
+Cycle     Step
+========  =========================================================
+t0        working registers loaded, own links send txx(V)
+t0-t4     halo values of row V and row S arrive
+t2-t8     coefficient products
+t4-t10    velocity operands, velocity products, vx'(V), vz'(V)
+t5-t12    strain operands (exz waits for vx'(V))
+t8-t16    strain terms and elastic increments
+t12-t19   memory-variable products and narrowing
+t16-t20   stress sums and narrowing
+t20-t24   result halves on the result slice
+========  =========================================================
 
 The result of the record loaded at the end of phase 3 of slot s + 1 is
-inserted in slot s + 4: tile x inserts half h (0: bits 131:0, 1: bits
-263:132) of its result record in phase x + h. The last half leaves at tile
+placed on the result slice in slot s + 4: the west_result register of tile x
+holds half h (0: bits 131:0, 1: bits 263:132) of its result record during
+phase x + h, which is tile cycle t20 + x + h. The last half leaves at tile
 cycle t24, which is the 24-cycle bound that the z-window depth sets: by then
 the old stresses of row S have left the z-window's last stage.
 
@@ -537,8 +538,9 @@ record read in slot n.
 
 The configuration chain word (24 bits) is {valid, set, addr[3:0],
 data[17:0]}. Words 0 to 10 are bits 18a+17 to 18a of the configuration beat
-(a is the address); word 11 holds the last column index (``TILE_COUNT`` - 1)
-in bits 3:0. Each tile registers the word, drives it north and writes
+(a is the address). Word 11 holds the last column index (``TILE_COUNT`` - 1)
+in bits 3:0, and its bits 17:4 are zero. The top sends the words in ascending
+order on consecutive cycles, and a tile ignores addresses 12 to 15. Each tile registers the word, drives it north and writes
 data into word addr of set ``set`` when valid. The top sends the 12 words of a
 set on every column and grants no slot for a strip of that set until four
 cycles after the last word.
@@ -546,14 +548,17 @@ cycles after the last word.
 The input slice of tile column x (184 bits) is {valid, half, row[1:0],
 data[179:0]}. A tile captures the half that names its row into a staging
 register, registers the slice and drives it north. Every half of the record
-read in slot s reaches its tile between phase 4 of slot s and phase 3 of slot
-s + 1, and the halves of the next record arrive after that.
+read in slot s is present on its tile's south_slice in one cycle from phase 5
+of slot s to phase 2 of slot s + 1, and is captured at the end of that cycle.
+The halves of the next record arrive after the working load.
 
 The result slice of tile row j (133 bits) is {valid, data[131:0]}. It enters
 tile (j, 3) from the east (tied to zero by the top) and leaves tile (j, 0) to
-the west. Each tile registers it and replaces it with its own half in its
-insertion phases. The top captures cell x half h of tile row j in phase
-2x + h + 1 of slot s + 4 (phase 0 of slot s + 5 for x = 3, h = 1).
+the west. Each tile registers it and loads its own half instead in its
+insertion cycles, so west_result of tile (j, 0) holds cell x half h during
+phase 2x + h of slot s + 4. The top's capture register loads it at the end of
+that cycle. The valid bit is set for the halves of a strip row and clear for a
+drain row.
 
 4.9 Lane schedule
 -----------------
@@ -568,25 +573,27 @@ The tile's ports are listed below. Bit fields of the buses are given in
 section 4.8. Every output on one edge lies on the track of its partner input on
 the opposite edge.
 
-======================================  =====  =====  ================================
-Port                                    Dir    Width  Function
-======================================  =====  =====  ================================
-clk                                     in     1      core clock (south edge)
-south_rst_n, north_rst_n                in/out 1      reset chain
-south_scan_en, north_scan_en            in/out 1      scan enable chain
-south_position, north_position          in/out 4      {row[1:0], x[1:0]}; row + 1 north
-south_control, north_control            in/out 8      control chain
-south_config, north_config              in/out 24     {valid, set, addr[3:0], data[17:0]}
-south_slice, north_slice                in/out 184    {valid, half, row[1:0], data[179:0]}
-east_result, west_result                in/out 133    {valid, data[131:0]}
-EDGE_own_in, EDGE_own_out               in/out 24     own halo link, EDGE in north,
-                                                      south, east, west
-EDGE_fwd_in, EDGE_fwd_out               in/out 24     forward halo link, every edge
-south_scan_in, north_scan_out           in/out 2      north-running scan chains
-north_scan_in, south_scan_out           in/out 2      south-running scan chains
-======================================  =====  =====  ================================
+======================================  ======  =====  ================================
+Port                                    Dir     Width  Function
+======================================  ======  =====  ================================
+clk                                     in      1      core clock (south edge)
+south_rst_n, north_rst_n                in/out  1      reset chain
+south_scan_en, north_scan_en            in/out  1      scan enable chain
+south_position, north_position          in/out  4      {row[1:0], x[1:0]}; row + 1 north
+south_control, north_control            in/out  8      control chain
+south_config, north_config              in/out  24     {valid, set, addr[3:0], data[17:0]}
+south_slice, north_slice                in/out  184    {valid, half, row[1:0], data[179:0]}
+east_result, west_result                in/out  133    {valid, data[131:0]}
+EDGE_own_in, EDGE_own_out               in/out  24     own halo link, EDGE in north,
+                                                       south, east, west
+EDGE_fwd_in, EDGE_fwd_out               in/out  24     forward halo link, every edge
+south_scan_in, north_scan_out           in/out  2      north-running scan chains
+north_scan_in, south_scan_out           in/out  2      south-running scan chains
+======================================  ======  =====  ================================
 
-The scan outputs are driven low in the RTL; the flow stitches the chains.
+The scan outputs are driven low in the RTL, and the flow stitches the chains.
+``scan_en`` and the position pass through the tile without a register. An own
+or forward output on an edge that faces neither neighbour column drives zero.
 
 5 Top
 =====
@@ -643,26 +650,27 @@ not occur.
 granted when all of the following hold:
 
 1. its lead row is available: the next row of the strip in progress is
-   complete in the FIFO, or a drain row is due (rule 3), or a new strip may
-   start (rule 4);
+   complete in the FIFO, or a drain row is due (rule a), or a new strip may
+   start (rule b);
 2. the output FIFO has room for every strip row in flight, this one included;
 3. the configuration set of the lead row has been delivered to the tiles.
 
 A held slot freezes the pipeline (section 4.3). The rules for strip
 boundaries are:
 
-3. When every row of a strip has entered and no new strip may start, the
-   sequencer grants drain rows (lead rows with ``row_valid`` low). A strip
-   is out of the array 9 granted slots after its last row entered (P = 9).
-4. A new strip may start when the pipeline holds no unfinished strip and the
+a. When every row of a strip has entered and no new strip may start, the
+   sequencer grants drain rows (lead rows with ``row_valid`` low) until the
+   strip is out of the array, which is 9 granted slots after its last row
+   entered (P = 9).
+b. A new strip may start when the pipeline holds no unfinished strip and the
    FIFO holds min(10, its rows) complete rows, or when an unfinished strip
    needs p more slots and the FIFO holds min(p, its rows) complete rows of
    the new strip. Its rows are then known to push the earlier strip out.
    "Its rows" counts all rows of the strip when its last row is in the FIFO.
-5. Inside a strip no drain row is ever granted. A missing row inside a strip
+c. Inside a strip no drain row is ever granted. A missing row inside a strip
    holds the slot.
 
-Rule 4 builds a backlog of 10 rows at the first start, so that strips with
+Rule b builds a backlog of 10 rows at the first start, so that strips with
 both stream ports ready follow each other with every slot granted. The FIFO
 holds at most 10 complete waiting rows while five earlier rows wait for their
 lagged reads, so P must stay below 10.
@@ -730,6 +738,12 @@ and leaves reset in the same cycle as the tiles. The tiles receive the
 registered reset on the chain and delay it by 3 - j cycles, so every tile
 leaves reset in the same cycle, four cycles after the top's register.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low while the top is in reset.
+
+In cycle t the top is in reset when ``rst_n`` was low in any of cycles t-5
+to t-1, and a tile when it was low in cycle t-5. In the first cycle out of
+reset every phase counter is at phase 0. The first packet after reset is
+written into set 0. The control chain word resets to zero and the
+configuration chain's valid bit resets low.
 
 Only control state is reset: valid bits, phase counters, strip tags, FIFO
 pointers, the grant chain, configuration valid flags and the malformed-packet

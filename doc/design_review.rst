@@ -1,0 +1,217 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the gunma-vep plan
+.. ===========================================================================
+
+=============================
+gunma-vep design review
+=============================
+
+1 Review of the plan
+====================
+
+The gunma-vep plan was reviewed against the requirements before design work,
+by working concrete cases through it. The findings fall into three classes:
+ordinary operation (O), limits, errors and mode changes (L), and budgets (B).
+A second review of the plan gave the cases R1 to R4. Every fix is now part of
+the block specification, and the section numbers below refer to it. No bench,
+flow or sign-off run has been made yet, so the last column names the run that
+is to cover each case. Bench runs are named by the plusargs of the top-level
+testbench (tb/tb_gunma_vep.sv). The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or the reason for none
+     - Covered by
+   * - O1
+     - high
+     - Once the run-time time step scales the buoyancies and unrelaxed
+       moduli, a cell needs 34 lane products, two more than four lanes give
+       in 8 cycles. The slot would grow to 9 cycles, which is 14.2 cells per
+       8 cycles.
+     - A separate 18x18 coefficient multiplier forms the per-cell
+       coefficients outside the critical chain, so the lanes take 28
+       products in 32 slots (sections 2.5 and 2.7).
+     - Lane schedule table, section 4.9 (not written yet, because it
+       follows the tile RTL). ``test=random,seed=1`` and
+       ``test=random,seed=2``, bit-exact with a time step that is not a
+       power of two (not yet run).
+   * - O2, L1
+     - high
+     - Taking the forward value from the physically opposite edge fails at
+       the tiles beside a row end. Tile 4 receives zero for column 2, because
+       its south forward input comes from a tied capture in tile 3, and tile
+       5 misses column 3 in the same way. The x differences of 12 of the 16
+       columns are then wrong in every row.
+     - Each tile keeps one capture register for the previous column and one
+       for the next, loaded through the mux that its position selects. Each
+       drives the forward output of the edges that can face the other side,
+       and the path stays flop, mux, flop (section 4.6).
+     - ``test=rowend``, one non-zero column at a row end (columns 2 to 5).
+       ``test=random,seed=1`` and ``test=random,seed=2``, distinct values in
+       each column checked bit-exact (not yet run).
+   * - O3
+     - high
+     - All parameters were read with the row whose stresses are formed, but
+       the velocities of the same slot belong to the row two ahead. They
+       would use buoyancies two rows old.
+     - The buoyancies of the two cells of a beat share one parameter SRAM
+       word, which is read at its own lag of two rows behind the lead row
+       (sections 4.4 and 5.2).
+     - ``test=random,seed=1`` and ``test=random,seed=2``, random buoyancy in
+       each cell and row (not yet run).
+   * - O4
+     - medium
+     - With the read order 0, 1, 3, 2 and so on, tile row 0 holds record n
+       complete in cycles 3 to 9 and tile row 3 only in cycles 13 to 19. No
+       slot boundary is common to all tiles, so the links would pair
+       different model rows.
+     - Far tile rows are read first with the column pairs alternating (7, 6,
+       4, 5, 3, 2, 0, 1), and all tiles move their records into the working
+       registers at one slot boundary (sections 4.3 and 5.4).
+     - Cycle table, section 4.7. ``test=random,seed=1`` and
+       ``test=random,seed=2``, distinct data in each row (not yet run).
+   * - O5
+     - medium
+     - Flushing D rows at each strip boundary gives 13.5 cells per 8 cycles
+       for strips of 16 rows and 14.6 for strips of 32 rows.
+     - Z-window rows carry strip tags and read zero across a boundary, the
+       next strip enters while the previous one finishes, and drain rows are
+       granted only when no row waits (sections 4.5 and 5.3).
+     - ``test=workload``, 16 cells per 8 cycles over back-to-back strips
+       from the first to the last output beat (not yet run).
+   * - L2
+     - high
+     - With ``m_axis_tready`` low the slot is held and the clock gates are
+       closed. A synchronous reset then cannot clear the gated slice valid
+       bits, and records of the old strip come out after the reset.
+     - Every clock gate is forced open while its reset is asserted
+       (section 7).
+     - ``test=reset``, reset during a held slot followed by a new strip (not
+       yet run).
+   * - L3
+     - high
+     - The first strip after reset, or after a reset at row 20, reads
+       z-window rows that no strip has written, so its results depend on the
+       power-up state.
+     - Row valid bits and strip tags are control state and are cleared by
+       reset, and a row without its valid bit reads zero (section 4.5).
+     - ``test=reset``, reset inside a strip followed by a new strip.
+       ``signoff run signoff/gunma_vep.toml``, check ``gatesim`` from random
+       starts and from all ones (not yet run).
+   * - L4
+     - medium
+     - With a packet between back-to-back strips, the last rows of strip A
+       are still in requantization when the rows of strip B start, so one of
+       the two strips is computed with the wrong configuration.
+     - The top and each tile hold two configuration sets, and every row
+       carries the index of its set (sections 3.2 and 6).
+     - ``test=sets``, back-to-back strips that differ in scales, time step
+       and boundary bits, checked bit-exact (not yet run).
+   * - L5
+     - medium
+     - Requiring a beat count that is a multiple of 8 rejects valid strips at
+       12 tiles, where a row is 6 beats.
+     - ``TILE_COUNT`` takes whole tile rows (12 or 16), a row is
+       ``TILE_COUNT``/2 beats, and a strip is checked in whole rows and
+       against its geometry (sections 3.1 and 3.3).
+     - ``test=malformed``, a partial row and a row count that disagrees with
+       the geometry (not yet run). No run at 12 tiles is listed, so the
+       6-beat row is not covered.
+   * - B1
+     - high
+     - Hold on a link at FF needs about 78 ps, the sum of 50 ps of skew,
+       18 ps of derate on the two split clock paths of 175 ps and 10 ps of
+       uncertainty. The plan left 50 ps.
+     - The link inputs of the tile carry 85 ps of hold margin at FF, set as
+       its minimum input delay. The derivation goes into the timing section
+       of the block specification, which follows the first placement.
+     - Flat timing check (not yet built), on every link at FF.
+       ``signoff run signoff/vep_tile.toml``, check ``slack`` (not yet run).
+   * - B2
+     - low
+     - The cell figure in the limits is twice the estimate of each level, and
+       the size check allows 1.5 times that figure. A level three times its
+       planned size would pass.
+     - No change. The figure is a ceiling of twice the estimate because
+       synthesis settings alone move the count by half. The planned size is
+       held by the first-synthesis count and the ``TILE_COUNT`` rule, and the
+       area by the outline at 57% utilization.
+     - First-synthesis cell counts recorded in runs/ (not yet recorded).
+       ``scripts/check_floorplan.py`` for the utilization (not built yet).
+   * - B3
+     - medium
+     - SRAM power alone puts 1.7 to 1.9 W/mm2 into the bands. With a single
+       source point per bump the drop of the top scales to about 3.1%, over
+       a share of 2.2%.
+     - The 3% limit is split into 0.5% for the tile and 2.5% for the top,
+       and each bump is modelled as source points over its pad on M9.
+     - ``signoff run signoff/gunma_vep.toml``, check ``ir`` with the bump
+       sources in the configuration of the top, and
+       ``signoff run signoff/vep_tile.toml``, check ``ir`` (not yet run).
+   * - B4
+     - medium
+     - A tile of 24,000 cells would make the rule of the nearest 370,000
+       cells pick 15 tiles. That gives 15 cells per 8 cycles against a goal
+       of 16, and a row of 7.5 beats.
+     - ``TILE_COUNT`` is 12 or 16 only, and 16 unless a tile exceeds about
+       25,400 cells. The throughput goal follows ``TILE_COUNT``.
+     - First-synthesis cell counts and the ``TILE_COUNT`` choice recorded in
+       runs/ (not yet recorded).
+   * - B5
+     - medium
+     - Delaying the tile-facing registers of the top, 25 to 34% of its flops,
+       by the insertion delay of the tile (about 200 ps) moves the mean
+       arrival by 49 to 68 ps. That exceeds the 50 ps allowed for port
+       registers.
+     - The clock tree of the top reaches the tile clock pins earlier by the
+       insertion delay of the tile, so every register of the cluster sees
+       one arrival.
+     - ``signoff run signoff/gunma_vep.toml``, check ``clocks``. Flat timing
+       check (not yet built), for skew through the hierarchy (not yet run).
+   * - R1
+     - high
+     - Strip A runs on set 0 and an 8-row strip B on set 1. With
+       ``m_axis_tready`` low while the last rows of A are in the tiles, B
+       fits into the input FIFO, and the packet of a strip C, which does not
+       pass through the FIFO, overwrites set 0. The last rows of A are then
+       computed with the constants of C.
+     - A packet for a set in use is kept in ``vep_config``, and
+       ``s_axis_tready`` stays low until that set is free (section 3.2).
+     - ``test=sets`` (not yet run).
+   * - R2
+     - high
+     - The source stops after the first row of strip B until it sees the
+       ``m_axis_tlast`` of strip A. Holding the slot freezes the last rows of
+       A, so A never finishes, and a drain row granted instead would fall
+       inside B.
+     - Behind an unfinished strip, the next strip starts only with min(p,
+       rows) of its rows in the FIFO, and the unfinished strip is drained
+       otherwise. The first start waits for a backlog of 10 rows, and no
+       drain row is granted inside a strip (section 5.3, rules 3 to 5).
+     - ``test=pause`` and ``test=workload`` (not yet run).
+   * - R3
+     - high
+     - The drop analysis of the top loaded its mesh only with 2.5 mW per
+       SRAM and gave the 16 tiles no load, although they hold most of the
+       cells. The mesh of the top would be signed off almost unloaded.
+     - The drop analysis of the top loads each tile with the power of that
+       tile in its own sustained run, which is the default of ``signoff``
+       for a hardened block. The analysis of the tile places its sources
+       where the via stacks of the top land.
+     - Not built yet. ``signoff run signoff/gunma_vep.toml``, check ``ir``,
+       covers it once the top flow reaches routing.
+   * - R4
+     - high
+     - The reset reaches the tiles several cycles after the top. After a
+       short reset the top could therefore leave reset before the tiles had
+       been reset, and collect their stale results.
+     - The control of the top stays in reset while any of the last five
+       registered samples of ``rst_n`` is low, so it leaves reset in the
+       same cycle as the tiles (section 7).
+     - ``test=reset``, one-cycle reset pulse with results in flight (not yet
+       run).
