@@ -649,7 +649,7 @@ specification).
        register. The tile captures the halves whose ``row`` field names its
        row, and forwards the slice north one cycle later.
      - s to s + 1
-     - 4 of slot s to 3 of slot s + 1
+     - 5 of slot s to 2 of slot s + 1
    * - The record moves into the working registers.
      - s + 1
      - end of 3
@@ -659,14 +659,14 @@ specification).
    * - Own halo links send txx, txz, vx' and vz' (section 8.6).
      - s + 1
      - 4 to 7
-   * - Tile column x inserts half h of its result into the result slice. In
-       other cycles ``west_result`` is ``east_result`` registered.
+   * - ``west_result`` of tile column x holds half h of its own result. In
+       other cycles it holds ``east_result`` of the cycle before.
      - s + 4
      - x + h
-   * - The top captures cell x, half h of tile row j. The last half (x = 3,
-       h = 1) is captured in phase 0 of slot s + 5.
+   * - ``west_result`` of tile (j, 0) holds cell x, half h of tile row j.
+       The top's capture register loads it at the end of that cycle.
      - s + 4
-     - 2x + h + 1
+     - 2x + h
 
 The last result half leaves at tile cycle t24, which is the 24-cycle bound
 that the z-window depth sets. The record's lead row L holds the fields of row
