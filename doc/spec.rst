@@ -772,5 +772,150 @@ and back down, and the top's own registers join them, for 8 chains
 ``func`` and free in ``scan_shift``. Clock gates take ``scan_en`` on their test
 enable.
 
-.. Sections 9 to 12 (floorplan, clock tree, timing, power and sizes) follow
-.. the first placement.
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile is a square block with pins on all four edges. The input slice runs
+north through the middle of the tile and the result slice runs west through
+the middle, so the four lanes sit in the four quadrants with their operand
+registers. Halo ports sit near the ends of each edge, and the chains and the
+clock pin sit on the south edge near its west end. Every output lies on the
+track of its partner input on the opposite edge, north and south pins on M5
+and east and west pins on M4, so neighbouring tiles meet on straight wires.
+
+The tile routes on M1 to M5. Its power grid is M1 and M2 rails with M4 and M5
+straps, and its supply pins are the M5 straps.
+
+Utilization is the standard-cell area, taps and buffers included and fill and
+decap excluded, over the core area. The core is sized so that the placed
+utilization is 57%:
+
+::
+
+    core area = cell area after scan, clock tree and repair / 0.57
+
+The die is the core plus a margin of 1.08 um on every side. Die and core
+corners lie on a grid of 0.432 um in x and 2.16 um in y, so rows, sites and
+the M4 and M5 tracks of every placed tile coincide with the top's.
+
+9.2 Top
+-------
+
+The 16 tiles form a 4x4 array in serpentine order (section 4.2) with channels
+of at most 8 um. Tile origins lie on the 0.432 um by 2.16 um grid. The nine
+output SRAMs stand in a column along the west edge with their pins facing
+east, toward the collection logic. The twelve input SRAMs stand along the
+south edge with their pins facing the distribution logic. Control sits in the
+south-west corner. The input stream enters on the south edge and the output
+stream leaves on the west edge.
+
+The chip places its thermal sensor and process monitor at the cluster's
+north-east corner. A keep-out of 40 x 40 um there holds no cells and no
+routing on M1 to M7. It lies outside every tile, so the die carries a strip
+north of the array.
+
+The die follows from the tile, the channels, the SRAM bands and the
+keep-out:
+
+::
+
+    width  = west band + 4 tile widths + 3 channels + margins
+    height = south band + 4 tile heights + 3 channels + north strip + margins
+
+The outline is fixed at RTL freeze and never grows. Tile-to-tile nets are
+routed as one straight wire on the edge pins' layer (M4 east-west, M5
+north-south) across the channel. The top routes signals on M1 to M7, and its
+power mesh is M8 and M9, joined to the bands' rails and to the tiles' M5
+straps by via stacks.
+
+10 Clock tree
+=============
+
+The skew limit of 100 ps through the hierarchy is spent as follows. The top
+delivers the clock to all 16 tile clock pins within 20 ps of each other, and
+each tile holds its port flops within 15 ps of its own mean arrival, so the
+flops on the two sides of any link see at most
+
+::
+
+    20 + 15 + 15 = 50 ps
+
+of skew. The top's tree reaches the tile clock pins earlier than its own
+registers by the tile's insertion delay, so every register of the cluster
+sees one arrival and the top's port registers stay near the mean. The SRAM
+clock pins hang on the register tree.
+
+11 Timing budgets
+=================
+
+11.1 Corners and margins
+------------------------
+
+Both levels are timed at SS (0.63 V, 100 C) and FF with 5% derates on cells
+and nets, early and late, 10% on the SRAM (its view is typical only), and an
+uncertainty of 30 ps for setup and 10 ps for hold. The stream budgets are
+400 ps at ``s_axis_*`` and 450 ps at ``m_axis_*``, counted from the mean clock
+arrival.
+
+11.2 Link hold margin
+---------------------
+
+A tile-to-tile link is flop to flop across a channel, with at most a select
+mux between, so its data path is short and its hold check depends on the skew
+between two tile clock subtrees. The split clock paths of two tiles are about
+175 ps each at FF, and 5% derate on both gives
+
+::
+
+    0.05 x 175 ps x 2 = 17.5 ps, rounded to 18 ps
+
+The hold margin that every tile's link inputs carry at FF is then
+
+::
+
+    50 ps skew + 18 ps derate + 10 ps uncertainty + 7 ps flat timing = 85 ps
+
+It is set as the tile's minimum input delay of -85 ps, so the links do not
+depend on the top tree being better than planned.
+
+11.3 Tile port budgets
+----------------------
+
+Every tile output drives a neighbour's input across at most 8 um. The
+sending tile keeps 350 ps of the cycle and the receiving tile 650 ps, so a
+tile's outputs carry an output delay of 650 ps and its inputs an input delay
+of 350 ps.
+
+12 Power and sizes
+==================
+
+12.1 Cell counts and tile count
+-------------------------------
+
+The tile count is 16 unless a tile exceeds about 25,400 cells at its first
+synthesis, in which case 12 tiles bring the cluster nearer 370,000 cells. The
+count at the first synthesis of each level is recorded in the run table of
+the block.
+
+12.2 Static drop
+----------------
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 0.5% inside the tile and 2.5% at the top, from the bump sites
+to every pin. The chip's bumps over the cluster feed the M9 straps, each
+rail's bumps 50 um apart, and each bump is modelled as source points over its
+pad. Each SRAM macro is taken at 2.5 mW, because the kit's SRAM views carry
+no power tables (*Quantized Gemmini: A Design Space Exploration of Integer
+Precision in DNN Acceleration*, section 5.3.2). Each tile is loaded with its
+own power from the sustained workload, and the tile's own analysis places its
+sources where the top's via stacks land. Figures that rest on the SRAM's
+typical-only view are estimates.
+
+12.3 SLVT share
+---------------
+
+LVT is the primary flavour. SLVT cells are left to timing repair and are at
+most 28% of the cells at each level.
