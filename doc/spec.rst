@@ -909,7 +909,7 @@ to every pin. The chip's bumps over the cluster feed the M9 straps, each
 rail's bumps 50 um apart, and each bump is modelled as source points over its
 pad. Each SRAM macro is taken at 2.5 mW, because the kit's SRAM views carry
 no power tables (*Quantized Gemmini: A Design Space Exploration of Integer
-Precision in DNN Acceleration*, section 5.3.2). Each tile is loaded with its
+Precision in DNN Acceleration*, section 5.5). Each tile is loaded with its
 own power from the sustained workload, and the tile's own analysis places its
 sources where the top's via stacks land. Figures that rest on the SRAM's
 typical-only view are estimates.
