@@ -1,0 +1,203 @@
+// ============================================================================
+// vep_stream_out.sv
+// Output FIFO reads and output stream registers
+// ============================================================================
+
+module vep_stream_out #(
+  parameter int TILE_COUNT = 16
+) (
+  input  logic          clk,
+  input  logic          control_reset_n,
+  input  logic          control_reset_n_next,
+  input  logic          scan_en,
+
+  // rows written by the collection
+  input  logic          row_written,
+  input  logic [3:0]    row_written_slot,
+  input  logic          row_written_last,
+  output logic          output_row_freed,
+
+  // output SRAM read ports, macro k at bits 64k
+  output logic          read_enable,
+  output logic [62:0]   read_address,
+  input  logic [575:0]  read_data,
+
+  // output stream
+  output logic [1023:0] m_axis_tdata,
+  output logic          m_axis_tvalid,
+  input  logic          m_axis_tready,
+  output logic          m_axis_tlast
+);
+
+  localparam int BEATS     = TILE_COUNT / 2;
+  localparam int ROW_SLOTS = 16;
+
+  // ==========================================================================
+  // Complete rows
+  // ==========================================================================
+
+  logic       last_flags [ROW_SLOTS];
+  logic [4:0] rows_complete;
+  logic [3:0] read_slot;
+  logic [2:0] read_beat;
+  logic       row_read_done;
+
+  always_ff @(posedge clk) begin
+    if (row_written) begin
+      last_flags[row_written_slot] <= row_written_last;
+    end
+  end
+
+  // A row read out is subtracted a cycle late, which keeps m_axis_tready
+  // out of the count. The count of rows left to read allows for it.
+  logic rows_available;
+
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      rows_complete <= 5'd0;
+    end else begin
+      rows_complete <= rows_complete + 5'(row_written) - 5'(output_row_freed);
+    end
+  end
+
+  assign rows_available = rows_complete > 5'(output_row_freed);
+
+  // ==========================================================================
+  // Read pipeline
+  // ==========================================================================
+
+  // Three stages move together: the macros' read data, the register behind
+  // them and the output register. m_axis_tready reaches all three in one
+  // cycle, so a beat moves on as soon as the stage ahead is free or leaving.
+  logic        macro_valid;
+  logic [3:0]  macro_tag;
+  logic        stage_valid;
+  logic [3:0]  stage_tag;
+  logic        output_advance;
+  logic        stage_advance;
+
+  assign output_advance = !m_axis_tvalid | m_axis_tready;
+  assign stage_advance  = !stage_valid | output_advance;
+  assign read_enable    = rows_available & (!macro_valid | stage_advance);
+  assign row_read_done  = read_enable & (read_beat == 3'(BEATS - 1));
+
+  // The sequencer also sees the freed row a cycle late.
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      output_row_freed <= 1'b0;
+    end else begin
+      output_row_freed <= row_read_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      read_slot <= 4'd0;
+      read_beat <= 3'd0;
+    end else if (read_enable) begin
+      if (row_read_done) begin
+        read_slot <= read_slot + 4'd1;
+        read_beat <= 3'd0;
+      end else begin
+        read_beat <= read_beat + 3'd1;
+      end
+    end
+  end
+
+  // pairs at the beat's address, macro 8 at the beat's group
+  logic [1:0] read_row;
+  logic       read_group;
+
+  assign read_row   = read_beat[2:1];
+  assign read_group = read_beat[0] ^ read_row[0];
+
+  always_comb begin
+    for (int macro = 0; macro < 8; macro++) begin
+      read_address[7*macro +: 7] = {read_slot, read_beat};
+    end
+    read_address[56 +: 7] = {read_slot, 2'b00, read_group};
+  end
+
+  // tag {last, beat}
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      macro_valid   <= 1'b0;
+      macro_tag     <= 4'd0;
+      stage_valid   <= 1'b0;
+      stage_tag     <= 4'd0;
+    end else begin
+      if (read_enable) begin
+        macro_valid <= 1'b1;
+        macro_tag   <= {last_flags[read_slot] & (read_beat == 3'(BEATS - 1)), read_beat};
+      end else if (stage_advance) begin
+        macro_valid <= 1'b0;
+      end
+      if (stage_advance) begin
+        stage_valid <= macro_valid;
+        stage_tag   <= macro_tag;
+      end
+    end
+  end
+
+  // The port register takes the reset a cycle early, so that m_axis_tvalid
+  // is already low in the first cycle of the control reset.
+  always_ff @(posedge clk) begin
+    if (!control_reset_n_next) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+    end else if (output_advance) begin
+      m_axis_tvalid <= stage_valid;
+      m_axis_tlast  <= stage_valid & stage_tag[3];
+    end
+  end
+
+  // ==========================================================================
+  // Data registers
+  // ==========================================================================
+
+  logic         stage_clk;
+  logic         output_clk;
+  logic [511:0] stage_pairs;
+  logic [63:0]  stage_nibbles;
+  logic [527:0] output_data;
+
+  vep_clock_gate stage_gate (
+    .clk         (clk),
+    .enable      (stage_advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  vep_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (output_advance),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_pairs   <= read_data[511:0];
+    stage_nibbles <= read_data[575:512];
+  end
+
+  // Role r of the beat (2 * odd cell + half) sits in pair r, or in pair
+  // r ^ 1 for tile rows 2 and 3.
+  logic [1:0]   stage_row;
+  logic [527:0] beat_data;
+
+  assign stage_row = stage_tag[2:1];
+
+  always_comb begin
+    for (int role = 0; role < 4; role++) begin
+      beat_data[132*role +: 128] = stage_pairs[128*(role ^ int'(stage_row[1])) +: 128];
+      beat_data[132*role+128 +: 4] = stage_nibbles[16*stage_row+4*role +: 4];
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    output_data <= beat_data;
+  end
+
+  assign m_axis_tdata = {496'd0, output_data};
+
+endmodule
