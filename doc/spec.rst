@@ -321,7 +321,13 @@ input FIFO or in the tiles, the packet is kept in ``vep_config`` and
 the output FIFO. Rows of one strip always use one set.
 
 Configuration beats never enter the input FIFO, so one can arrive between the
-beats of a strip. It then applies to the strip after the one in progress.
+beats of a strip. It then applies to the strip after the one in progress. A
+packet that must wait is accepted and kept in the input register, and
+``s_axis_tready`` stays low behind it. A packet also waits while the 12 chain
+words of the previous packet and their 4 delivery cycles are still going out,
+and no beat of either kind is accepted while the input FIFO is full. A
+configuration beat inside a dropped data tail, and a data beat between the
+beats of an over-long packet, are decoded normally.
 
 3.3 Malformed input
 -------------------
@@ -546,7 +552,11 @@ set on every column and grants no slot for a strip of that set until four
 cycles after the last word.
 
 The input slice of tile column x (184 bits) is {valid, half, row[1:0],
-data[179:0]}. A tile captures the half that names its row into a staging
+data[179:0]}. Its valid bit is high for every half of every granted slot,
+drain slots included, because a drain record still carries the lagged groups
+of strip rows. A group whose row is a drain row, and a beat beyond the last
+beat of a partial row, are sent as zeros. Drain rows carry set 0 and tag 0,
+and the first strip after reset has tag 0. A tile captures the half that names its row into a staging
 register, registers the slice and drives it north. Every half of the record
 read in slot s is present on its tile's south_slice in one cycle from phase 5
 of slot s to phase 2 of slot s + 1, and is captured at the end of that cycle.
@@ -636,6 +646,12 @@ Buoyancy   1       bx, bz of cell 2b, then of cell 2b+1
 Moduli 0   1       pm, sm, tp, ts of cell 2b
 Moduli 1   1       pm, sm, tp, ts of cell 2b+1
 =========  ======  ==========================================================
+
+Input macros 0 to 3 hold the fields, macros 4 to 8 the memory variables
+(record bits 263:120 of both cells), macro 9 the buoyancies and macros 10 and
+11 the moduli of the even and the odd cell. A partial last row is not padded
+in the SRAMs: the row keeps the index of its last beat, and later beats read
+as zero.
 
 Every SRAM has its own read address, so each group is read at the lag of
 section 4.4: fields of row L, buoyancies of row L-2, the rest of row L-4. A
@@ -727,7 +743,9 @@ Each set holds the fields of the configuration beat. The top keeps ``rows``
 and the boundary bits; the tiles keep words 0 to 11 (section 4.8) and derive
 the shifts of section 2.4. A set is in use from the acceptance of the first
 beat of a strip that uses it until that strip's last result row has been
-written to the output FIFO. A packet for a set in use waits (section 3.2).
+written to the output FIFO. The top counts the strips that use each set, up
+at a strip's first accepted beat and down when its last row is written to
+the output FIFO. A packet for a set in use waits (section 3.2).
 
 7 Reset
 =======
@@ -738,6 +756,9 @@ and leaves reset in the same cycle as the tiles. The tiles receive the
 registered reset on the chain and delay it by 3 - j cycles, so every tile
 leaves reset in the same cycle, four cycles after the top's register.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low while the top is in reset.
+``m_axis_tvalid`` and ``m_axis_tlast`` are already low in the first cycle of
+the top's reset, and ``m_axis_tlast`` is low whenever ``m_axis_tvalid`` is
+low.
 
 In cycle t the top is in reset when ``rst_n`` was low in any of cycles t-5
 to t-1, and a tile when it was low in cycle t-5. In the first cycle out of
