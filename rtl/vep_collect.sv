@@ -43,8 +43,7 @@ module vep_collect #(
   // ==========================================================================
 
   logic         capture_clk;
-  logic [131:0] captured  [4];
-  logic [11:0]  nibbles   [4];
+  logic [131:0] captured [4];
 
   vep_clock_gate capture_gate (
     .clk         (clk),
@@ -53,101 +52,249 @@ module vep_collect #(
     .gated_clk   (capture_clk)
   );
 
-  // Bits 131:128 of each half are kept until the four halves of a group of
-  // beats are in, then written together into macro 8.
   always_ff @(posedge capture_clk) begin
     for (int row = 0; row < 4; row++) begin
       captured[row] <= results[133*row +: 132];
-      nibbles[row]  <= {nibbles[row][7:0], captured[row][131:128]};
     end
   end
 
-  // row under collection {valid, set, last}
-  logic       row_valid;
-  logic       row_set;
-  logic       row_last;
+  // Chunk c = 2x + h is in the capture registers in phase c + 1 +
+  // RESULT_PHASE. Each half of the slot brings one beat from every tile row,
+  // so the staging repeats every four chunks.
   logic [2:0] chunk;
+  logic [1:0] step;
 
   assign chunk = phase - RESULT_PHASE - 3'd1;
+  assign step  = chunk[1:0];
+
+  // ==========================================================================
+  // Rows under collection
+  // ==========================================================================
+
+  // The last words of a row are written in the first chunks of the next
+  // slot, so the row before stays on record for them.
+  logic       row_valid;
+  logic [3:0] row_slot;
+  logic       row_set;
+  logic       row_last;
+  logic       previous_valid;
+  logic [3:0] previous_slot;
+  logic       previous_set;
+  logic       previous_last;
 
   always_ff @(posedge capture_clk) begin
     if (!control_reset_n) begin
-      row_valid <= 1'b0;
-      row_set   <= 1'b0;
-      row_last  <= 1'b0;
+      row_valid      <= 1'b0;
+      row_slot       <= 4'd0;
+      row_set        <= 1'b0;
+      row_last       <= 1'b0;
+      previous_valid <= 1'b0;
+      previous_slot  <= 4'd0;
+      previous_set   <= 1'b0;
+      previous_last  <= 1'b0;
     end else if (phase == RESULT_PHASE) begin
-      row_valid <= result_row[9];
-      row_set   <= result_row[1];
-      row_last  <= result_row[0];
+      row_valid      <= result_row[9];
+      row_slot       <= row_slot + 4'(row_valid);
+      row_set        <= result_row[1];
+      row_last       <= result_row[0];
+      previous_valid <= row_valid;
+      previous_slot  <= row_slot;
+      previous_set   <= row_set;
+      previous_last  <= row_last;
     end
+  end
+
+  // ==========================================================================
+  // Staging
+  // ==========================================================================
+
+  // Every macro takes one word in every step. The table gives the half in
+  // the even and the odd tile rows (e0 = even cell, half 0) and the tile row
+  // whose word each macro writes, with * for a word completed in the
+  // previous half of the slot (of the row before in chunks 0 to 2).
+  //
+  //   step  rows 0,2  rows 1,3  m0  m1  m2  m3  m4  m5  m6  m7  m8
+  //   0     e0        o0        0   3*  1   1   3*  3*  3*  2*  2*
+  //   1     e1        o1        2   2*  3   3   0   0   0*  1   1
+  //   2     o0        e0        1   1   0   0   2   2   2*  3   3
+  //   3     o1        e1        3   0   2   2   1   1   1   0   0
+  //
+  // The words waiting under this schedule hold 544 bits in every cycle.
+  // The staging registers below hold 660, because each piece keeps its bit
+  // position in the word.
+
+  // macros 0, 4 and 5: even cell of tile row 2 or 3, and memory bits 11:0
+  // of tile row 0 or 1
+  logic [115:0] even_late;
+  logic [11:0]  even_late_memory;
+  logic [11:0]  even_memory;
+
+  // macros 2, 3, 7 and 8: odd cell of tile row 3 or 2
+  logic [131:8] odd_late;
+
+  always_ff @(posedge capture_clk) begin
+    even_late   <= captured[{1'b1, step[1]}][115:0];
+    odd_late    <= captured[{1'b1, !step[1]}][131:8];
+    even_memory <= captured[{1'b0, step[1]}][131:120];
+    if (!step[0]) begin
+      even_late_memory <= captured[{1'b1, step[1]}][131:120];
+    end
+  end
+
+  // macro 1: even fields 119:64 (upper) and odd fields 7:0 (lower)
+  logic [55:0] field_upper_0;
+  logic [55:0] field_upper_1;
+  logic [7:0]  field_lower_0;
+  logic [7:0]  field_lower_1;
+  logic [63:0] field_word;
+
+  always_ff @(posedge capture_clk) begin
+    if (step == 2'd0) begin
+      field_upper_0 <= captured[0][119:64];
+      field_upper_1 <= captured[2][119:64];
+      field_lower_0 <= captured[1][7:0];
+      field_lower_1 <= captured[3][7:0];
+    end else if (step == 2'd2) begin
+      field_upper_1 <= captured[3][119:64];
+      field_lower_0 <= captured[0][7:0];
+      field_word    <= {captured[2][7:0], field_upper_1};
+    end
+  end
+
+  // macro 6: even memory 143:128 (top), odd memory 11:0 (bottom) and 47:12
+  // (middle)
+  logic [15:0] memory_top_0;
+  logic [15:0] memory_top_1;
+  logic [15:0] memory_top_2;
+  logic [11:0] memory_bottom_0;
+  logic [11:0] memory_bottom_1;
+  logic [11:0] memory_bottom_2;
+  logic [11:0] memory_bottom_3;
+  logic [35:0] memory_middle_0;
+  logic [35:0] memory_middle_1;
+  logic [35:0] memory_middle_2;
+
+  always_ff @(posedge capture_clk) begin
+    case (step)
+      2'd0: begin
+        memory_bottom_1 <= captured[1][131:120];
+        memory_bottom_3 <= captured[3][131:120];
+      end
+      2'd1: begin
+        memory_top_0    <= captured[0][131:116];
+        memory_top_1    <= captured[2][131:116];
+        memory_middle_0 <= captured[1][35:0];
+        memory_middle_1 <= captured[3][35:0];
+      end
+      2'd2: begin
+        memory_bottom_0 <= captured[0][131:120];
+        memory_bottom_2 <= captured[2][131:120];
+      end
+      default: begin
+        memory_top_1    <= captured[3][131:116];
+        memory_top_2    <= memory_top_1;
+        memory_middle_0 <= captured[0][35:0];
+        memory_middle_2 <= captured[2][35:0];
+      end
+    endcase
+  end
+
+  // words of this step
+  logic [63:0] word [9];
+
+  always_comb begin
+    case (step)
+      2'd0: begin
+        word[0] = captured[0][63:0];
+        word[1] = {field_lower_1, field_upper_1};
+        word[2] = captured[1][71:8];
+        word[3] = {16'd0, captured[1][119:72]};
+        word[4] = {even_late[51:0], even_late_memory};
+        word[5] = even_late[115:52];
+        word[6] = {memory_middle_1, memory_bottom_3, memory_top_1};
+        word[7] = odd_late[99:36];
+        word[8] = {32'd0, odd_late[131:100]};
+      end
+      2'd1: begin
+        word[0] = even_late[63:0];
+        word[1] = field_word;
+        word[2] = odd_late[71:8];
+        word[3] = {16'd0, odd_late[119:72]};
+        word[4] = {captured[0][51:0], even_memory};
+        word[5] = captured[0][115:52];
+        word[6] = {memory_middle_0, memory_bottom_0, memory_top_0};
+        word[7] = captured[1][99:36];
+        word[8] = {32'd0, captured[1][131:100]};
+      end
+      2'd2: begin
+        word[0] = captured[1][63:0];
+        word[1] = {field_lower_0, captured[1][119:64]};
+        word[2] = captured[0][71:8];
+        word[3] = {16'd0, captured[0][119:72]};
+        word[4] = {even_late[51:0], even_late_memory};
+        word[5] = even_late[115:52];
+        word[6] = {memory_middle_2, memory_bottom_2, memory_top_2};
+        word[7] = odd_late[99:36];
+        word[8] = {32'd0, odd_late[131:100]};
+      end
+      default: begin
+        word[0] = even_late[63:0];
+        word[1] = {field_lower_0, field_upper_0};
+        word[2] = odd_late[71:8];
+        word[3] = {16'd0, odd_late[119:72]};
+        word[4] = {captured[1][51:0], even_memory};
+        word[5] = captured[1][115:52];
+        word[6] = {memory_middle_0, memory_bottom_1, captured[1][131:116]};
+        word[7] = captured[0][99:36];
+        word[8] = {32'd0, captured[0][131:100]};
+      end
+    endcase
   end
 
   // ==========================================================================
   // Output FIFO writes
   // ==========================================================================
 
-  logic [3:0] write_slot;
-  logic       writing;
+  // {late, tile row} of the staging table for steps 3 to 0, macro 0 in the
+  // low entry
+  localparam logic [107:0] SCHEDULE = {
+    3'd0, 3'd3, 3'd1, 3'd6,    // m8
+    3'd0, 3'd3, 3'd1, 3'd6,    // m7
+    3'd1, 3'd6, 3'd4, 3'd7,    // m6
+    3'd1, 3'd2, 3'd0, 3'd7,    // m5
+    3'd1, 3'd2, 3'd0, 3'd7,    // m4
+    3'd2, 3'd0, 3'd3, 3'd1,    // m3
+    3'd2, 3'd0, 3'd3, 3'd1,    // m2
+    3'd0, 3'd1, 3'd6, 3'd7,    // m1
+    3'd3, 3'd1, 3'd2, 3'd0     // m0
+  };
 
-  assign writing = go_current & row_valid;
-
-  // Chunk c holds the same half of one cell from every tile row. Macro pair
-  // P takes tile row j where P is the role (2 * odd cell + half) of that
-  // chunk in its beat, with bit 1 flipped for odd tile rows and bit 0 for
-  // rows 2 and 3, so the four tile rows always meet four different pairs.
-  for (genvar pair = 0; pair < 4; pair++) begin : pair_write
-    logic [1:0] selector;
+  // Tile row j, slot half h delivers beat 2j + (h ^ j[0]).
+  for (genvar macro = 0; macro < 9; macro++) begin : macro_write
+    logic [2:0] entry;
     logic [1:0] row;
-    logic [2:0] beat;
+    logic       half;
+    logic       previous;
+    logic       valid;
+    logic [3:0] slot;
 
-    assign selector = 2'(pair) ^ chunk[1:0];
-    assign row      = {selector[0], selector[1]};
-    assign beat     = {row, chunk[2] ^ row[0]};
+    assign entry    = SCHEDULE[12*macro + 3*step +: 3];
+    assign row      = entry[1:0];
+    assign half     = chunk[2] ^ entry[2];
+    assign previous = entry[2] & !chunk[2];
+    assign valid    = previous ? previous_valid : row_valid;
+    assign slot     = previous ? previous_slot : row_slot;
 
-    assign write_enable[2*pair]           = writing & (int'(row) < TILE_ROWS);
-    assign write_enable[2*pair+1]         = writing & (int'(row) < TILE_ROWS);
-    assign write_address[7*(2*pair) +: 7]   = {write_slot, beat};
-    assign write_address[7*(2*pair+1) +: 7] = {write_slot, beat};
-    assign write_data[64*(2*pair) +: 128]   = captured[row][127:0];
+    assign write_enable[macro]         = go_current & valid & (int'(row) < TILE_ROWS);
+    assign write_address[7*macro +: 7] = {slot, row, half ^ row[0]};
+    assign write_data[64*macro +: 64]  = word[macro];
   end
 
-  // Macro 8 word: bits 16j + 4r hold bits 131:128 of role r of tile row j.
-  logic        nibble_write;
-  logic [63:0] nibble_word;
-
-  assign nibble_write = chunk[1:0] == 2'd3;
-
-  always_comb begin
-    nibble_word = 64'd0;
-    for (int row = 0; row < TILE_ROWS; row++) begin
-      for (int role = 0; role < 4; role++) begin
-        case (role ^ (2 * (row % 2)))
-          0:       nibble_word[16*row+4*role +: 4] = nibbles[row][11:8];
-          1:       nibble_word[16*row+4*role +: 4] = nibbles[row][7:4];
-          2:       nibble_word[16*row+4*role +: 4] = nibbles[row][3:0];
-          default: nibble_word[16*row+4*role +: 4] = captured[row][131:128];
-        endcase
-      end
-    end
-  end
-
-  assign write_enable[8]       = writing & nibble_write;
-  assign write_address[56 +: 7] = {write_slot, 2'b00, chunk[2]};
-  assign write_data[512 +: 64]  = nibble_word;
-
-  // row complete after its last chunk
-  assign row_written      = writing & (chunk == 3'd7);
-  assign row_written_slot = write_slot;
-  assign row_written_last = row_last;
-  assign strip_done       = row_written & row_last;
-  assign strip_done_set   = row_set;
-
-  always_ff @(posedge clk) begin
-    if (!control_reset_n) begin
-      write_slot <= 4'd0;
-    end else if (row_written) begin
-      write_slot <= write_slot + 4'd1;
-    end
-  end
+  // row complete after the last word of macro 6
+  assign row_written      = go_current & previous_valid & (chunk == 3'd2);
+  assign row_written_slot = previous_slot;
+  assign row_written_last = previous_last;
+  assign strip_done       = row_written & previous_last;
+  assign strip_done_set   = previous_set;
 
 endmodule

@@ -70,9 +70,9 @@ module vep_stream_out #(
   // them and the output register. m_axis_tready reaches all three in one
   // cycle, so a beat moves on as soon as the stage ahead is free or leaving.
   logic        macro_valid;
-  logic [3:0]  macro_tag;
+  logic        macro_last;
   logic        stage_valid;
-  logic [3:0]  stage_tag;
+  logic        stage_last;
   logic        output_advance;
   logic        stage_advance;
 
@@ -104,37 +104,29 @@ module vep_stream_out #(
     end
   end
 
-  // pairs at the beat's address, macro 8 at the beat's group
-  logic [1:0] read_row;
-  logic       read_group;
-
-  assign read_row   = read_beat[2:1];
-  assign read_group = read_beat[0] ^ read_row[0];
-
+  // every macro holds its part of the beat at the beat's address
   always_comb begin
-    for (int macro = 0; macro < 8; macro++) begin
+    for (int macro = 0; macro < 9; macro++) begin
       read_address[7*macro +: 7] = {read_slot, read_beat};
     end
-    read_address[56 +: 7] = {read_slot, 2'b00, read_group};
   end
 
-  // tag {last, beat}
   always_ff @(posedge clk) begin
     if (!control_reset_n) begin
-      macro_valid   <= 1'b0;
-      macro_tag     <= 4'd0;
-      stage_valid   <= 1'b0;
-      stage_tag     <= 4'd0;
+      macro_valid <= 1'b0;
+      macro_last  <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_last  <= 1'b0;
     end else begin
       if (read_enable) begin
         macro_valid <= 1'b1;
-        macro_tag   <= {last_flags[read_slot] & (read_beat == 3'(BEATS - 1)), read_beat};
+        macro_last  <= last_flags[read_slot] & (read_beat == 3'(BEATS - 1));
       end else if (stage_advance) begin
         macro_valid <= 1'b0;
       end
       if (stage_advance) begin
         stage_valid <= macro_valid;
-        stage_tag   <= macro_tag;
+        stage_last  <= macro_last;
       end
     end
   end
@@ -147,7 +139,7 @@ module vep_stream_out #(
       m_axis_tlast  <= 1'b0;
     end else if (output_advance) begin
       m_axis_tvalid <= stage_valid;
-      m_axis_tlast  <= stage_valid & stage_tag[3];
+      m_axis_tlast  <= stage_valid & stage_last;
     end
   end
 
@@ -157,8 +149,7 @@ module vep_stream_out #(
 
   logic         stage_clk;
   logic         output_clk;
-  logic [511:0] stage_pairs;
-  logic [63:0]  stage_nibbles;
+  logic [527:0] stage_data;
   logic [527:0] output_data;
 
   vep_clock_gate stage_gate (
@@ -175,27 +166,19 @@ module vep_stream_out #(
     .gated_clk   (output_clk)
   );
 
+  // fields in macros 0 to 3, memory variables in macros 4 to 8
+  logic [239:0] read_fields;
+  logic [287:0] read_memory;
+
+  assign read_fields = read_data[239:0];
+  assign read_memory = read_data[543:256];
+
   always_ff @(posedge stage_clk) begin
-    stage_pairs   <= read_data[511:0];
-    stage_nibbles <= read_data[575:512];
-  end
-
-  // Role r of the beat (2 * odd cell + half) sits in pair r, or in pair
-  // r ^ 1 for tile rows 2 and 3.
-  logic [1:0]   stage_row;
-  logic [527:0] beat_data;
-
-  assign stage_row = stage_tag[2:1];
-
-  always_comb begin
-    for (int role = 0; role < 4; role++) begin
-      beat_data[132*role +: 128] = stage_pairs[128*(role ^ int'(stage_row[1])) +: 128];
-      beat_data[132*role+128 +: 4] = stage_nibbles[16*stage_row+4*role +: 4];
-    end
+    stage_data <= {read_memory[287:144], read_fields[239:120], read_memory[143:0], read_fields[119:0]};
   end
 
   always_ff @(posedge output_clk) begin
-    output_data <= beat_data;
+    output_data <= stage_data;
   end
 
   assign m_axis_tdata = {496'd0, output_data};
