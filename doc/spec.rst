@@ -706,8 +706,21 @@ tile row j receives its halves j cycles after the top's slice register.
 -------------------------
 
 ``vep_collect`` captures the row result slices at the phases of section 4.8,
-pairs the cells of each beat and writes the 9 output SRAMs (4 for fields, 5
-for memory variables). A row result is written only for a lead row whose
+pairs the cells of each beat and writes the 9 output SRAMs. Each beat takes
+one word per macro at row address 8r + b:
+
+=========  ======  ============================================================
+Group      SRAMs   Word content (beat b)
+=========  ======  ============================================================
+Fields     4       fields of cell 2b at bits 119:0, of cell 2b+1 at 239:120
+Memory     5       memory variables of cell 2b at bits 143:0, of 2b+1 at 287:144
+=========  ======  ============================================================
+
+Unused bits are written as zero and never read. The four tile rows deliver
+the same half of four different beats in one cycle, so a staging buffer
+serializes the writes, one per macro per cycle and eight per slot. The last
+word of a row is written in phase 3 of the granted slot after its result
+slot, so that slot must be granted for the row to count as written. A row result is written only for a lead row whose
 ``row_valid`` was set, and the top records whether it is its strip's last row.
 ``vep_stream_out`` reads complete rows in beat order and drives ``m_axis_*``,
 with ``m_axis_tlast`` on the last beat of a strip's last row.
