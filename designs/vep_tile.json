@@ -1,0 +1,84 @@
+{
+  "top": "vep_tile",
+  "files": [
+    "rtl/vep_clock_gate.sv",
+    "rtl/vep_phase_ring.sv",
+    "rtl/vep_requant.sv",
+    "rtl/vep_multiplier.sv",
+    "rtl/vep_lane.sv",
+    "rtl/vep_coefficient.sv",
+    "rtl/vep_diff.sv",
+    "rtl/vep_velocity.sv",
+    "rtl/vep_stress.sv",
+    "rtl/vep_lane_schedule.sv",
+    "rtl/vep_zwindow.sv",
+    "rtl/vep_halo.sv",
+    "rtl/vep_tile_slice.sv",
+    "rtl/vep_tile_control.sv",
+    "rtl/vep_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "south_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_gunma_vep",
+    "files": [
+      "rtl/vep_sram_128x64.sv",
+      "rtl/vep_stream_in.sv",
+      "rtl/vep_config.sv",
+      "rtl/vep_sequencer.sv",
+      "rtl/vep_distribute.sv",
+      "rtl/vep_collect.sv",
+      "rtl/vep_stream_out.sv",
+      "rtl/gunma_vep.sv",
+      "tb/tb_gunma_vep.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
+    "instance": "dut.tile_row[0].tile_column[0].tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=corners",
+      "+test=midpacket",
+      "+test=malformed",
+      "+test=rowend",
+      "+test=sets",
+      "+test=pause",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vep_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vep_tile/config.mk",
+    "sdc": [
+      "flow/sdc/vep_tile_func.sdc",
+      "flow/sdc/vep_tile_scan_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cells_per_8_cycles",
+    "claimed": 16.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
