@@ -659,14 +659,15 @@ specification).
    * - Own halo links send txx, txz, vx' and vz' (section 8.6).
      - s + 1
      - 4 to 7
-   * - ``west_result`` of tile column x holds half h of its own result. In
-       other cycles it holds ``east_result`` of the cycle before.
+   * - Tile column x loads half h of its own result into ``west_result``
+       at the end of this phase. In other cycles it loads ``east_result``.
      - s + 4
      - x + h
    * - ``west_result`` of tile (j, 0) holds cell x, half h of tile row j.
-       The top's capture register loads it at the end of that cycle.
+       The top's capture register loads it at the end of that cycle
+       (phase 0 of slot s + 5 for x = 3, h = 1).
      - s + 4
-     - 2x + h
+     - 2x + h + 1
 
 The last result half leaves at tile cycle t24, which is the 24-cycle bound
 that the z-window depth sets. The record's lead row L holds the fields of row

@@ -513,10 +513,10 @@ t20-t24   result halves on the result slice
 ========  =========================================================
 
 The result of the record loaded at the end of phase 3 of slot s + 1 is
-placed on the result slice in slot s + 4: the west_result register of tile x
-holds half h (0: bits 131:0, 1: bits 263:132) of its result record during
-phase x + h, which is tile cycle t20 + x + h. The last half leaves at tile
-cycle t24, which is the 24-cycle bound that the z-window depth sets: by then
+placed on the result slice in slot s + 4: tile x loads half h (0: bits
+131:0, 1: bits 263:132) of its result record into its west_result register at
+the end of phase x + h, which is tile cycle t20 + x + h, so the register holds
+it during the next cycle. The last half leaves at tile cycle t24, which is the 24-cycle bound that the z-window depth sets: by then
 the old stresses of row S have left the z-window's last stage.
 
 4.8 Chains and slices
@@ -566,8 +566,8 @@ The result slice of tile row j (133 bits) is {valid, data[131:0]}. It enters
 tile (j, 3) from the east (tied to zero by the top) and leaves tile (j, 0) to
 the west. Each tile registers it and loads its own half instead in its
 insertion cycles, so west_result of tile (j, 0) holds cell x half h during
-phase 2x + h of slot s + 4. The top's capture register loads it at the end of
-that cycle. The valid bit is set for the halves of a strip row and clear for a
+phase 2x + h + 1 of slot s + 4 (phase 0 of slot s + 5 for x = 3, h = 1). The
+top's capture register loads it at the end of that cycle. The valid bit is set for the halves of a strip row and clear for a
 drain row.
 
 4.9 Lane schedule

@@ -36,7 +36,7 @@ module vep_collect #(
 
   // Phase in which cell 0, half 0 of a row result is on the west port of
   // tile (j, 0). Cell x, half h follows 2x + h cycles later.
-  localparam logic [2:0] RESULT_PHASE = 3'd0;
+  localparam logic [2:0] RESULT_PHASE = 3'd1;
 
   // ==========================================================================
   // Capture
