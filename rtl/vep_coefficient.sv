@@ -1,6 +1,6 @@
 // ============================================================================
 // vep_coefficient.sv
-// Per-cell coefficients on one 18x18 multiplier
+// Per-cell coefficients on one shared multiplier
 // ============================================================================
 
 module vep_coefficient (
@@ -84,7 +84,7 @@ module vep_coefficient (
     .UNSIGNED           (1'b1),
     .WIDTH              (32),
     .ADDEND             (32'd8192)
-  ) multiplier (
+  ) array (
     .multiplicand (first),
     .multiplier   (second),
     .sum          (tree_sum),
@@ -109,6 +109,9 @@ module vep_coefficient (
   // Coefficient registers, each loaded one cycle after its operands
   // ---------------------------------------------------------------------------
 
+  // Registers that feed other units hold the complement: the kit's flops
+  // have an inverted output only, so the true value then needs no inverter.
+
   logic [16:0] coefficient_q [6];
   logic [7:0]  load_at [6];
 
@@ -120,7 +123,8 @@ module vep_coefficient (
   assign load_at[5] = 8'b0000_0100;
 
   for (genvar index = 0; index < 6; index++) begin : g_coefficient
-    logic load_clk;
+    logic        load_clk;
+    logic [16:0] value_n;
 
     vep_clock_gate gate (
       .clk         (clk),
@@ -129,13 +133,11 @@ module vep_coefficient (
       .gated_clk   (load_clk)
     );
 
-    logic [16:0] value;
-
     always_ff @(posedge load_clk) begin
-      value <= rounded;
+      value_n <= ~rounded;
     end
 
-    assign coefficient_q[index] = value;
+    assign coefficient_q[index] = ~value_n;
   end
 
   assign cvx = coefficient_q[0];

@@ -143,13 +143,15 @@ module vep_diff (
     .round_up (halo_round)
   );
 
-  logic [24:0] halo_q;
+  // Registers that feed other units hold the complement: the kit's flops
+  // have an inverted output only, so the true value then needs no inverter.
+  logic [24:0] halo_n_q;
 
   always_ff @(posedge pipeline_clk) begin
-    halo_q <= {halo_round, halo_clamped};
+    halo_n_q <= ~{halo_round, halo_clamped};
   end
 
-  assign halo_operand = halo_q;
+  assign halo_operand = ~halo_n_q;
 
   // ---------------------------------------------------------------------------
   // Window differences: Dm_z(txz), Dp_z(tzz), Dm_z(vz'), Dp_z(vx')
@@ -242,7 +244,7 @@ module vep_diff (
 
   for (genvar index = 0; index < 6; index++) begin : g_operand
     logic        load_clk;
-    logic [24:0] operand;
+    logic [24:0] operand_n;
 
     vep_clock_gate gate (
       .clk         (clk),
@@ -252,10 +254,10 @@ module vep_diff (
     );
 
     always_ff @(posedge load_clk) begin
-      operand <= operand_in[index];
+      operand_n <= ~operand_in[index];
     end
 
-    assign operand_q[index] = operand;
+    assign operand_q[index] = ~operand_n;
   end
 
   assign exx            = operand_q[0];
@@ -267,19 +269,19 @@ module vep_diff (
 
   // Dp_z(vx') without the term of row V, and with the old vx of row V in its
   // place, for the velocity stage
-  logic signed [29:0] open_q;
-  logic signed [29:0] old_q;
+  logic [29:0] open_n_q;
+  logic [29:0] old_n_q;
 
   always_ff @(posedge pipeline_clk) begin
     if (at[2]) begin
-      open_q <= window_difference_q;
+      open_n_q <= ~window_difference_q;
     end
     if (at[3]) begin
-      old_q <= window_difference_q;
+      old_n_q <= ~window_difference_q;
     end
   end
 
-  assign dp_z_vx_open = open_q;
-  assign dp_z_vx_old  = old_q;
+  assign dp_z_vx_open = ~open_n_q;
+  assign dp_z_vx_old  = ~old_n_q;
 
 endmodule

@@ -67,37 +67,39 @@ module vep_halo (
   // Capture registers
   // ---------------------------------------------------------------------------
 
-  logic [23:0] previous_q;
-  logic [23:0] next_q;
-  logic [23:0] previous2_q;
-  logic [23:0] next2_q;
+  // Registers whose outputs leave the unit hold the complement: the kit's
+  // flops have an inverted output only, so the true value needs no inverter.
+  logic [23:0] previous_n_q;
+  logic [23:0] next_n_q;
+  logic [23:0] previous2_n_q;
+  logic [23:0] next2_n_q;
 
   always_ff @(posedge clk) begin
-    previous_q  <= previous_own;
-    next_q      <= next_own;
-    previous2_q <= previous_forward;
-    next2_q     <= next_forward;
+    previous_n_q  <= ~previous_own;
+    next_n_q      <= ~next_own;
+    previous2_n_q <= ~previous_forward;
+    next2_n_q     <= ~next_forward;
   end
 
-  assign previous  = previous_q;
-  assign next      = next_q;
-  assign previous2 = previous2_q;
-  assign next2     = next2_q;
+  assign previous  = ~previous_n_q;
+  assign next      = ~next_n_q;
+  assign previous2 = ~previous2_n_q;
+  assign next2     = ~next2_n_q;
 
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
 
   logic [23:0] own_q;
-  logic [23:0] east_forward_q;
-  logic [23:0] west_forward_q;
+  logic [23:0] east_forward_n_q;
+  logic [23:0] west_forward_n_q;
 
   // East faces the next column in even rows, the previous one in odd rows,
   // and west the other way round.
   always_ff @(posedge clk) begin
-    own_q          <= own_value;
-    east_forward_q <= odd_row ? next_own : previous_own;
-    west_forward_q <= odd_row ? previous_own : next_own;
+    own_q            <= own_value;
+    east_forward_n_q <= ~(odd_row ? next_own : previous_own);
+    west_forward_n_q <= ~(odd_row ? previous_own : next_own);
   end
 
   // Both neighbours take the same own value, so one register serves every
@@ -108,9 +110,9 @@ module vep_halo (
   assign west_own_out  = own_q;
 
   // North only ever faces the next column and south the previous one
-  assign north_fwd_out = previous_q;
-  assign south_fwd_out = next_q;
-  assign east_fwd_out  = east_forward_q;
-  assign west_fwd_out  = west_forward_q;
+  assign north_fwd_out = previous;
+  assign south_fwd_out = next;
+  assign east_fwd_out  = ~east_forward_n_q;
+  assign west_fwd_out  = ~west_forward_n_q;
 
 endmodule

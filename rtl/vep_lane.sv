@@ -47,7 +47,7 @@ module vep_lane #(
   vep_multiplier #(
     .MULTIPLICAND_WIDTH (24),
     .WIDTH              (WIDTH)
-  ) multiplier (
+  ) array (
     .multiplicand (multiplicand_q),
     .multiplier   (coefficient_q),
     .sum          (tree_sum),

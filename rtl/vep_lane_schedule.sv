@@ -20,8 +20,8 @@ module vep_lane_schedule (
   input  logic [24:0]      dp_x_vz,
   input  logic [24:0]      strain_term,
 
-  // Memory variables of row S {rxz2 .. rxx0}
-  input  logic [143:0]     memory,
+  // Complemented memory variables of row S {rxz2 .. rxx0}
+  input  logic [143:0]     memory_n,
 
   // Coefficients and mechanism constants of row S
   input  logic [16:0]      cvx,
@@ -111,9 +111,9 @@ module vep_lane_schedule (
   logic [2:0][17:0] strain_used;
 
   for (genvar mechanism = 0; mechanism < 3; mechanism++) begin : g_mechanism
-    assign rxx[mechanism]            = memory[16*mechanism +: 16];
-    assign rzz[mechanism]            = memory[48 + 16*mechanism +: 16];
-    assign rxz[mechanism]            = memory[96 + 16*mechanism +: 16];
+    assign rxx[mechanism]            = ~memory_n[16*mechanism +: 16];
+    assign rzz[mechanism]            = ~memory_n[48 + 16*mechanism +: 16];
+    assign rxz[mechanism]            = ~memory_n[96 + 16*mechanism +: 16];
     assign recursion_used[mechanism] = held ? 18'd65536 : recursion[mechanism];
     assign strain_used[mechanism]    = held ? 18'd0 : strain[mechanism];
   end
@@ -242,9 +242,11 @@ module vep_lane_schedule (
   // Base stores, two cycles after the issue of a stored product
   // ---------------------------------------------------------------------------
 
+  // Lanes B and C take the result of the cycle before as their base
+
   assign base_store[LANE_A] = at[4] || at[7];
-  assign base_store[LANE_B] = at[0] || at[2] || at[4];
-  assign base_store[LANE_C] = base_store[LANE_B];
+  assign base_store[LANE_B] = 1'b0;
+  assign base_store[LANE_C] = 1'b0;
   assign base_store[LANE_D] = at[6] || at[2] || at[4];
 
 endmodule

@@ -66,7 +66,8 @@ module vep_stress (
   logic signed [24:0] elastic_sum_q [3];
 
   for (genvar component = 0; component < 3; component++) begin : g_elastic
-    logic load_clk;
+    logic               load_clk;
+    logic signed [24:0] value;
 
     vep_clock_gate gate (
       .clk         (clk),
@@ -74,8 +75,6 @@ module vep_stress (
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
-
-    logic signed [24:0] value;
 
     always_ff @(posedge load_clk) begin
       value <= stress_elastic;
@@ -135,11 +134,14 @@ module vep_stress (
   assign memory_sum = 18'(memory_clamped[0]) + 18'(memory_clamped[1]) + 18'(memory_clamped[2])
                     + 18'(memory_round[0]) + 18'(memory_round[1]) + 18'(memory_round[2]);
 
+  // The result registers of this unit hold the complement: the kit's flops
+  // have an inverted output only, so the true value needs no inverter.
   logic [15:0]        memory_q [3][3];
   logic signed [17:0] memory_sum_q;
 
   for (genvar component = 0; component < 3; component++) begin : g_memory
-    logic load_clk;
+    logic        load_clk;
+    logic [15:0] value_n [3];
 
     vep_clock_gate gate (
       .clk         (clk),
@@ -148,16 +150,14 @@ module vep_stress (
       .gated_clk   (load_clk)
     );
 
-    logic [15:0] value [3];
-
     always_ff @(posedge load_clk) begin
       for (int mechanism = 0; mechanism < 3; mechanism++) begin
-        value[mechanism] <= memory_new[mechanism];
+        value_n[mechanism] <= ~memory_new[mechanism];
       end
     end
 
     for (genvar mechanism = 0; mechanism < 3; mechanism++) begin : g_mechanism
-      assign memory_q[component][mechanism] = value[mechanism];
+      assign memory_q[component][mechanism] = ~value_n[mechanism];
     end
   end
 
@@ -230,6 +230,8 @@ module vep_stress (
   logic        stress_clk [3];
 
   for (genvar component = 0; component < 3; component++) begin : g_stress
+    logic [23:0] value_n;
+
     vep_clock_gate gate (
       .clk         (clk),
       .enable      ((go && at[2 * component + 3]) || !reset_n),
@@ -237,13 +239,11 @@ module vep_stress (
       .gated_clk   (stress_clk[component])
     );
 
-    logic [23:0] value;
-
     always_ff @(posedge stress_clk[component]) begin
-      value <= stress_new;
+      value_n <= ~stress_new;
     end
 
-    assign stress_q[component] = value;
+    assign stress_q[component] = ~value_n;
   end
 
   // ---------------------------------------------------------------------------

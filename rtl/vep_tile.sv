@@ -66,27 +66,28 @@ module vep_tile (
   // Control, position and configuration
   // ---------------------------------------------------------------------------
 
-  logic            pipeline_clk;
-  logic            reset_n;
-  logic [2:0]      phase;
-  logic            go;
-  logic [6:0]      attributes;
-  logic [1:0]      row;
-  logic [1:0]      x;
+  logic             pipeline_clk;
+  logic             reset_n;
+  logic [2:0]       phase;
+  logic             go;
+  logic [6:0]       attributes;
+  logic [1:0]       row;
+  logic [1:0]       x;
+  logic [6:2]       row_set;
+  logic [6:2]       row_first;
+  logic [6:2]       row_last;
   logic [2:0][17:0] recursion;
   logic [2:0][17:0] strain;
-  logic [15:0]     time_step_v;
-  logic [15:0]     time_step_s;
-  logic [6:2]      held;
-  logic [6:0]      row_valid;
-  logic [6:0]      row_set;
-  logic [6:0]      row_first;
-  logic [6:0]      row_last;
-  logic [4:0]      halo_shift;
-  logic [4:0]      window_shift;
-  logic [5:0]      velocity_shift;
-  logic [5:0]      elastic_shift;
-  logic [4:0]      relaxation_shift;
+  logic [15:0]      time_step_v;
+  logic [15:0]      time_step_s;
+  logic             held_v;
+  logic             held_s;
+  logic             held_s_late;
+  logic [4:0]       halo_shift;
+  logic [4:0]       window_shift;
+  logic [5:0]       velocity_shift;
+  logic [5:0]       elastic_shift;
+  logic [4:0]       relaxation_shift;
 
   vep_tile_control control (
     .clk              (clk),
@@ -106,14 +107,16 @@ module vep_tile (
     .attributes       (attributes),
     .row              (row),
     .x                (x),
-    .row_set          (row_set[6:2]),
-    .row_first        (row_first[6:2]),
-    .row_last         (row_last[6:2]),
+    .row_set          (row_set),
+    .row_first        (row_first),
+    .row_last         (row_last),
     .recursion        (recursion),
     .strain           (strain),
     .time_step_v      (time_step_v),
     .time_step_s      (time_step_s),
-    .held             (held),
+    .held_v           (held_v),
+    .held_s           (held_s),
+    .held_s_late      (held_s_late),
     .halo_shift       (halo_shift),
     .window_shift     (window_shift),
     .velocity_shift   (velocity_shift),
@@ -170,7 +173,7 @@ module vep_tile (
   // Slices and working registers
   // ---------------------------------------------------------------------------
 
-  logic [359:0] record;
+  logic [359:0] record_n;
   logic         result_valid;
   logic [131:0] result_low;
   logic [131:0] result_high;
@@ -186,7 +189,7 @@ module vep_tile (
     .phase        (phase),
     .south_slice  (south_slice),
     .north_slice  (north_slice),
-    .record       (record),
+    .record_n     (record_n),
     .east_result  (east_result),
     .west_result  (west_result),
     .result_valid (result_valid),
@@ -195,28 +198,41 @@ module vep_tile (
   );
 
   // Parameters are used in the first slot of the record, memory variables in
-  // the second, so the latter move on to a carry register.
-  logic [95:0]  parameters_q;
-  logic [143:0] memory_q;
+  // the second, so the latter move on to a carry register. The record arrives
+  // complemented; with the kit's inverted-output flops, the working registers
+  // hold the complement and the carry register the true value, so no
+  // register needs an inverter at its output.
+  logic [95:0]  parameters_n_q;
+  logic [143:0] memory_n_q;
   logic [143:0] memory_carry_q;
+  logic [95:0]  parameters;
 
   always_ff @(posedge load_clk) begin
-    parameters_q   <= record[359:264];
-    memory_q       <= record[263:120];
-    memory_carry_q <= memory_q;
+    parameters_n_q <= record_n[359:264];
+    memory_n_q     <= record_n[263:120];
+    memory_carry_q <= ~memory_n_q;
   end
+
+  assign parameters = ~parameters_n_q;
 
   // ---------------------------------------------------------------------------
   // Z-window
   // ---------------------------------------------------------------------------
 
-  logic [3:0][23:0] vx_old;
-  logic [3:0][23:0] vz_old;
-  logic [5:0][23:0] txx;
-  logic [5:0][23:0] tzz;
-  logic [5:0][23:0] txz;
-  logic [6:3][23:0] nvx;
-  logic [6:3][23:0] nvz;
+  logic             result_row_valid;
+  logic [23:0]      vx_v;
+  logic [23:0]      vx_v_late;
+  logic [23:0]      vz_v_late;
+  logic [23:0]      txx_v_early;
+  logic [23:0]      txx_v;
+  logic [23:0]      txz_v;
+  logic [23:0]      txx_s;
+  logic [23:0]      tzz_s;
+  logic [23:0]      txz_s;
+  logic [23:0]      vx_s;
+  logic [23:0]      vz_s;
+  logic [23:0]      vx_s_late;
+  logic [23:0]      vz_s_late;
   logic [4:1][23:0] txz_of_v;
   logic [3:0][23:0] tzz_of_v;
   logic [6:3][23:0] nvz_of_s;
@@ -225,32 +241,38 @@ module vep_tile (
   logic [23:0]      new_velocity;
 
   vep_zwindow window (
-    .clk             (pipeline_clk),
-    .load_clk        (load_clk),
-    .velocity_x_clk  (velocity_x_clk),
-    .velocity_z_clk  (velocity_z_clk),
-    .reset_n         (reset_n),
-    .phase           (phase),
-    .attributes      (attributes),
-    .fields          (record[119:0]),
-    .new_vx          (new_velocity),
-    .new_vz          (new_velocity),
-    .row_valid       (row_valid),
-    .row_set         (row_set),
-    .row_first       (row_first),
-    .row_last        (row_last),
-    .vx              (vx_old),
-    .vz              (vz_old),
-    .txx             (txx),
-    .tzz             (tzz),
-    .txz             (txz),
-    .nvx             (nvx),
-    .nvz             (nvz),
-    .txz_of_v        (txz_of_v),
-    .tzz_of_v        (tzz_of_v),
-    .nvz_of_s        (nvz_of_s),
-    .nvx_of_s        (nvx_of_s),
-    .v_in_strip_of_s (v_in_strip_of_s)
+    .clk              (pipeline_clk),
+    .load_clk         (load_clk),
+    .velocity_x_clk   (velocity_x_clk),
+    .velocity_z_clk   (velocity_z_clk),
+    .reset_n          (reset_n),
+    .phase            (phase),
+    .attributes       (attributes),
+    .fields_n         (record_n[119:0]),
+    .new_vx           (new_velocity),
+    .new_vz           (new_velocity),
+    .result_row_valid (result_row_valid),
+    .row_set          (row_set),
+    .row_first        (row_first),
+    .row_last         (row_last),
+    .vx_v             (vx_v),
+    .vx_v_late        (vx_v_late),
+    .vz_v_late        (vz_v_late),
+    .txx_v_early      (txx_v_early),
+    .txx_v            (txx_v),
+    .txz_v            (txz_v),
+    .txx_s            (txx_s),
+    .tzz_s            (tzz_s),
+    .txz_s            (txz_s),
+    .vx_s             (vx_s),
+    .vz_s             (vz_s),
+    .vx_s_late        (vx_s_late),
+    .vz_s_late        (vz_s_late),
+    .txz_of_v         (txz_of_v),
+    .tzz_of_v         (tzz_of_v),
+    .nvz_of_s         (nvz_of_s),
+    .nvx_of_s         (nvx_of_s),
+    .v_in_strip_of_s  (v_in_strip_of_s)
   );
 
   // ---------------------------------------------------------------------------
@@ -267,13 +289,13 @@ module vep_tile (
   // new velocities of row S; the load edge still sees row V in window row 1.
   always_comb begin
     if (at[3]) begin
-      own_value = txx[1];
+      own_value = txx_v_early;
     end else if (at[4]) begin
-      own_value = txz[2];
+      own_value = txz_v;
     end else if (at[5]) begin
-      own_value = nvx[4];
+      own_value = vx_s;
     end else begin
-      own_value = nvz[4];
+      own_value = vz_s;
     end
   end
 
@@ -321,46 +343,47 @@ module vep_tile (
   logic [24:0] velocity_increment;
 
   vep_diff diff (
-    .clk               (clk),
-    .pipeline_clk      (pipeline_clk),
-    .go                (go),
-    .reset_n           (reset_n),
-    .scan_en           (scan_en),
-    .halo_shift        (halo_shift),
-    .window_shift      (window_shift),
-    .previous          (previous),
-    .next              (next),
-    .previous2         (previous2),
-    .next2             (next2),
-    .txx_v             (txx[2]),
-    .txz_v             (txz[2]),
-    .vx_s              (nvx[4]),
-    .vz_s              (nvz[4]),
-    .vx_v              (vx_old[2]),
-    .txz_of_v          (txz_of_v),
-    .tzz_of_v          (tzz_of_v),
-    .nvz_of_s          (nvz_of_s),
-    .nvx_of_s          (nvx_of_s),
-    .dp_z_vx           (dp_z_vx),
-    .halo_operand      (halo_operand),
-    .exx               (exx),
-    .dp_x_vz           (dp_x_vz),
-    .dm_z_txz          (dm_z_txz),
-    .dp_z_tzz          (dp_z_tzz),
-    .ezz               (ezz),
-    .dp_z_vx_narrow    (dp_z_vx_narrow),
-    .dp_z_vx_open      (dp_z_vx_open),
-    .dp_z_vx_old       (dp_z_vx_old)
+    .clk            (clk),
+    .pipeline_clk   (pipeline_clk),
+    .go             (go),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .halo_shift     (halo_shift),
+    .window_shift   (window_shift),
+    .previous       (previous),
+    .next           (next),
+    .previous2      (previous2),
+    .next2          (next2),
+    .txx_v          (txx_v),
+    .txz_v          (txz_v),
+    .vx_s           (vx_s),
+    .vz_s           (vz_s),
+    .vx_v           (vx_v),
+    .txz_of_v       (txz_of_v),
+    .tzz_of_v       (tzz_of_v),
+    .nvz_of_s       (nvz_of_s),
+    .nvx_of_s       (nvx_of_s),
+    .dp_z_vx        (dp_z_vx),
+    .halo_operand   (halo_operand),
+    .exx            (exx),
+    .dp_x_vz        (dp_x_vz),
+    .dm_z_txz       (dm_z_txz),
+    .dp_z_tzz       (dp_z_tzz),
+    .ezz            (ezz),
+    .dp_z_vx_narrow (dp_z_vx_narrow),
+    .dp_z_vx_open   (dp_z_vx_open),
+    .dp_z_vx_old    (dp_z_vx_old)
   );
 
+  // Row V sits in window row 3 when its velocities are formed
   vep_velocity velocity (
     .clk             (clk),
     .pipeline_clk    (pipeline_clk),
     .reset_n         (reset_n),
     .increment       (velocity_increment),
-    .vx_old          (vx_old[3]),
-    .vz_old          (vz_old[3]),
-    .held            (held[3]),
+    .vx_old          (vx_v_late),
+    .vz_old          (vz_v_late),
+    .held            (held_v),
     .v_in_strip_of_s (v_in_strip_of_s),
     .dp_z_vx_open    (dp_z_vx_open),
     .dp_z_vx_old     (dp_z_vx_old),
@@ -385,7 +408,7 @@ module vep_tile (
     .go           (go),
     .reset_n      (reset_n),
     .scan_en      (scan_en),
-    .parameters   (parameters_q),
+    .parameters   (parameters),
     .time_step_v  (time_step_v),
     .time_step_s  (time_step_s),
     .cvx          (cvx),
@@ -409,9 +432,10 @@ module vep_tile (
   logic [24:0]      strain_term;
   logic [24:0]      elastic;
 
+  // Row S sits in window row 5 while its memory-variable products issue
   vep_lane_schedule schedule (
     .at              (at),
-    .held            (held[5]),
+    .held            (held_s),
     .halo_operand    (halo_operand),
     .dm_z_txz        (dm_z_txz),
     .dp_z_tzz        (dp_z_tzz),
@@ -420,7 +444,7 @@ module vep_tile (
     .dp_z_vx         (dp_z_vx_narrow),
     .dp_x_vz         (dp_x_vz),
     .strain_term     (strain_term),
-    .memory          (memory_carry_q),
+    .memory_n        (~memory_carry_q),
     .cvx             (cvx),
     .cvz             (cvz),
     .cp              (cp),
@@ -477,8 +501,8 @@ module vep_tile (
   logic        elastic_round;
   logic        strain_clk;
   logic        elastic_clk;
-  logic [24:0] strain_q;
-  logic [24:0] elastic_q;
+  logic [24:0] strain_n_q;
+  logic [24:0] elastic_n_q;
 
   vep_requant #(
     .INPUT_WIDTH  (44),
@@ -505,7 +529,9 @@ module vep_tile (
   );
 
   // Lane A results are narrowed in phases 3, 4 (velocities) and 6, 7, 1
-  // (strain terms); each value stays until the next one replaces it.
+  // (strain terms), lane D results in phases 0, 1, 2; each value stays until
+  // the next one replaces it. Both registers hold the complement, since the
+  // kit's flops have an inverted output only.
   vep_clock_gate strain_gate (
     .clk         (clk),
     .enable      ((go && (at[3] || at[4] || at[6] || at[7] || at[1])) || !reset_n),
@@ -521,16 +547,16 @@ module vep_tile (
   );
 
   always_ff @(posedge strain_clk) begin
-    strain_q <= {velocity_round, velocity_clamped};
+    strain_n_q <= ~{velocity_round, velocity_clamped};
   end
 
   always_ff @(posedge elastic_clk) begin
-    elastic_q <= {elastic_round, elastic_clamped};
+    elastic_n_q <= ~{elastic_round, elastic_clamped};
   end
 
-  assign velocity_increment = strain_q;
-  assign strain_term        = strain_q;
-  assign elastic            = elastic_q;
+  assign velocity_increment = ~strain_n_q;
+  assign strain_term        = ~strain_n_q;
+  assign elastic            = ~elastic_n_q;
 
   // ---------------------------------------------------------------------------
   // Memory variables, stresses and results
@@ -544,14 +570,14 @@ module vep_tile (
     .relaxation_shift (relaxation_shift),
     .lane_result      (lane_result),
     .elastic          (elastic),
-    .txx_s            (txx[5]),
-    .tzz_s            (tzz[5]),
-    .txz_s            (txz[5]),
-    .vx_s             (nvx[6]),
-    .vz_s             (nvz[6]),
-    .held_early       (held[5]),
-    .held_late        (held[6]),
-    .valid_late       (row_valid[6]),
+    .txx_s            (txx_s),
+    .tzz_s            (tzz_s),
+    .txz_s            (txz_s),
+    .vx_s             (vx_s_late),
+    .vz_s             (vz_s_late),
+    .held_early       (held_s),
+    .held_late        (held_s_late),
+    .valid_late       (result_row_valid),
     .result_valid     (result_valid),
     .result_low       (result_low),
     .result_high      (result_high)

@@ -38,7 +38,9 @@ module vep_tile_control (
   output logic [2:0][17:0]     strain,
   output logic [15:0]          time_step_v,
   output logic [15:0]          time_step_s,
-  output logic [6:2]           held,
+  output logic                 held_v,
+  output logic                 held_s,
+  output logic                 held_s_late,
 
   // Shift amounts, one cycle ahead of their use
   output logic [4:0]           halo_shift,
@@ -195,20 +197,28 @@ module vep_tile_control (
   assign time_step_v = word_q[row_set[2]][6][15:0];
   assign time_step_s = word_q[row_set[4]][6][15:0];
 
-  // Held cells by window row: edge columns and edge rows of the strip
+  // Held cells, at the edge columns and edge rows of the strip, for row V in
+  // window row 3 and row S in rows 5 and 6
   logic [3:0] column;
+  logic [6:2] held;
 
   assign column = row[0] ? {row, 2'd3 - x} : {row, x};
 
-  for (genvar k = 2; k < 7; k++) begin : g_held
-    logic set;
+  for (genvar k = 3; k < 7; k++) begin : g_held
+    if (k != 4) begin : g_used
+      logic set;
 
-    assign set     = row_set[k];
-    assign held[k] = (word_q[set][9][16] && column == 4'd0)
-                  || (word_q[set][9][17] && column == last_column_q[set])
-                  || (boundary_rows_q[set][0] && row_first[k])
-                  || (boundary_rows_q[set][1] && row_last[k]);
+      assign set     = row_set[k];
+      assign held[k] = (word_q[set][9][16] && column == 4'd0)
+                    || (word_q[set][9][17] && column == last_column_q[set])
+                    || (boundary_rows_q[set][0] && row_first[k])
+                    || (boundary_rows_q[set][1] && row_last[k]);
+    end
   end
+
+  assign held_v      = held[3];
+  assign held_s      = held[5];
+  assign held_s_late = held[6];
 
   // ---------------------------------------------------------------------------
   // Derived shifts, formed for the two sets in turn
@@ -347,51 +357,52 @@ module vep_tile_control (
 
   // Each register is loaded in the cycle before its use with the shift of the
   // row that the unit works on then: row V sits in window row 2 before the
-  // load edge and row S in row 4, 5 or 6 as the record ages.
-  logic [4:0] halo_shift_q;
-  logic [4:0] window_shift_q;
-  logic [5:0] velocity_shift_q;
-  logic [5:0] elastic_shift_q;
-  logic [4:0] relaxation_shift_q;
+  // load edge and row S in row 4, 5 or 6 as the record ages. They hold the
+  // complement, since the kit's flops have an inverted output only.
+  logic [4:0] halo_shift_n_q;
+  logic [4:0] window_shift_n_q;
+  logic [5:0] velocity_shift_n_q;
+  logic [5:0] elastic_shift_n_q;
+  logic [4:0] relaxation_shift_n_q;
 
   always_ff @(posedge pipeline_clk) begin
     case (phase_q)
-      3'd6:    halo_shift_q <= s_x_txx[row_set[2]];
-      3'd7:    halo_shift_q <= s_z_txz[row_set[2]];
-      3'd0:    halo_shift_q <= s_vx[row_set[4]];
-      default: halo_shift_q <= s_vz[row_set[4]];
+      3'd6:    halo_shift_n_q <= ~s_x_txx[row_set[2]];
+      3'd7:    halo_shift_n_q <= ~s_z_txz[row_set[2]];
+      3'd0:    halo_shift_n_q <= ~s_vx[row_set[4]];
+      default: halo_shift_n_q <= ~s_vz[row_set[4]];
     endcase
 
     case (phase_q)
-      3'd6:    window_shift_q <= s_x_txz[row_set[2]];
-      3'd7:    window_shift_q <= s_z_tzz[row_set[2]];
-      3'd0:    window_shift_q <= s_vz[row_set[4]];
-      default: window_shift_q <= s_vx[row_set[5]];
+      3'd6:    window_shift_n_q <= ~s_x_txz[row_set[2]];
+      3'd7:    window_shift_n_q <= ~s_z_tzz[row_set[2]];
+      3'd0:    window_shift_n_q <= ~s_vz[row_set[4]];
+      default: window_shift_n_q <= ~s_vx[row_set[5]];
     endcase
 
     case (phase_q)
-      3'd2:    velocity_shift_q <= k_vx[row_set[2]];
-      3'd3:    velocity_shift_q <= k_vz[row_set[2]];
-      default: velocity_shift_q <= k_th[row_set[5]];
+      3'd2:    velocity_shift_n_q <= ~k_vx[row_set[2]];
+      3'd3:    velocity_shift_n_q <= ~k_vz[row_set[2]];
+      default: velocity_shift_n_q <= ~k_th[row_set[5]];
     endcase
 
     case (phase_q)
-      3'd7:    elastic_shift_q <= k_xx[row_set[5]];
-      3'd0:    elastic_shift_q <= k_zz[row_set[5]];
-      default: elastic_shift_q <= k_xz[row_set[5]];
+      3'd7:    elastic_shift_n_q <= ~k_xx[row_set[5]];
+      3'd0:    elastic_shift_n_q <= ~k_zz[row_set[5]];
+      default: elastic_shift_n_q <= ~k_xz[row_set[5]];
     endcase
 
     case (phase_q)
-      3'd2:    relaxation_shift_q <= u_xx[row_set[5]];
-      3'd4:    relaxation_shift_q <= u_zz[row_set[6]];
-      default: relaxation_shift_q <= u_xz[row_set[6]];
+      3'd2:    relaxation_shift_n_q <= ~u_xx[row_set[5]];
+      3'd4:    relaxation_shift_n_q <= ~u_zz[row_set[6]];
+      default: relaxation_shift_n_q <= ~u_xz[row_set[6]];
     endcase
   end
 
-  assign halo_shift       = halo_shift_q;
-  assign window_shift     = window_shift_q;
-  assign velocity_shift   = velocity_shift_q;
-  assign elastic_shift    = elastic_shift_q;
-  assign relaxation_shift = relaxation_shift_q;
+  assign halo_shift       = ~halo_shift_n_q;
+  assign window_shift     = ~window_shift_n_q;
+  assign velocity_shift   = ~velocity_shift_n_q;
+  assign elastic_shift    = ~elastic_shift_n_q;
+  assign relaxation_shift = ~relaxation_shift_n_q;
 
 endmodule

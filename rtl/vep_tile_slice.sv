@@ -16,7 +16,7 @@ module vep_tile_slice (
   // Input slice {valid, half, row[1:0], data[179:0]}
   input  logic [183:0] south_slice,
   output logic [183:0] north_slice,
-  output logic [359:0] record,
+  output logic [359:0] record_n,
 
   // Result slice {valid, data[131:0]}
   input  logic [132:0] east_result,
@@ -69,7 +69,9 @@ module vep_tile_slice (
     assign staging_q[half] = staging;
   end
 
-  assign record = {staging_q[1], staging_q[0]};
+  // The record leaves complemented: the kit's flops have an inverted output
+  // only, and the registers that take it hold the complement in turn.
+  assign record_n = ~{staging_q[1], staging_q[0]};
 
   // ---------------------------------------------------------------------------
   // Result slice

@@ -98,10 +98,15 @@ module vep_velocity (
     end
   end
 
+  // Held as its complement, since the kit's flops have an inverted output only
+  logic [29:0] difference_n_q;
+
   always_ff @(posedge pipeline_clk) begin
     if (at[4]) begin
-      dp_z_vx <= difference;
+      difference_n_q <= ~difference;
     end
   end
+
+  assign dp_z_vx = ~difference_n_q;
 
 endmodule
