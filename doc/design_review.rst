@@ -36,10 +36,10 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
      - A separate 18x18 coefficient multiplier forms the per-cell
        coefficients outside the critical chain, so the lanes take 28
        products in 32 slots (sections 2.5 and 2.7).
-     - Lane schedule table, section 4.9 (not written yet, because it
-       follows the tile RTL). ``test=random,seed=1`` and
+     - Lane schedule table, *gunma-vep tile lane schedule*, section 2 (28
+       products in 32 slots). ``test=random,seed=1`` and
        ``test=random,seed=2``, bit-exact with a time step that is not a
-       power of two (not yet run).
+       power of two (both pass).
    * - O2, L1
      - high
      - Taking the forward value from the physically opposite edge fails at
@@ -53,7 +53,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        and the path stays flop, mux, flop (section 4.6).
      - ``test=rowend``, one non-zero column at a row end (columns 2 to 5).
        ``test=random,seed=1`` and ``test=random,seed=2``, distinct values in
-       each column checked bit-exact (not yet run).
+       each column checked bit-exact (passes).
    * - O3
      - high
      - All parameters were read with the row whose stresses are formed, but
@@ -63,7 +63,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        word, which is read at its own lag of two rows behind the lead row
        (sections 4.4 and 5.2).
      - ``test=random,seed=1`` and ``test=random,seed=2``, random buoyancy in
-       each cell and row (not yet run).
+       each cell and row (passes).
    * - O4
      - medium
      - With the read order 0, 1, 3, 2 and so on, tile row 0 holds record n
@@ -74,7 +74,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        4, 5, 3, 2, 0, 1), and all tiles move their records into the working
        registers at one slot boundary (sections 4.3 and 5.4).
      - Cycle table, section 4.7. ``test=random,seed=1`` and
-       ``test=random,seed=2``, distinct data in each row (not yet run).
+       ``test=random,seed=2``, distinct data in each row (passes).
    * - O5
      - medium
      - Flushing D rows at each strip boundary gives 13.5 cells per 8 cycles
@@ -83,7 +83,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        next strip enters while the previous one finishes, and drain rows are
        granted only when no row waits (sections 4.5 and 5.3).
      - ``test=workload``, 16 cells per 8 cycles over back-to-back strips
-       from the first to the last output beat (not yet run).
+       from the first to the last output beat (passes).
    * - L2
      - high
      - With ``m_axis_tready`` low the slot is held and the clock gates are
@@ -91,8 +91,8 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        bits, and records of the old strip come out after the reset.
      - Every clock gate is forced open while its reset is asserted
        (section 7).
-     - ``test=reset``, reset during a held slot followed by a new strip (not
-       yet run).
+     - ``test=reset``, reset during a held slot followed by a new strip
+       (passes).
    * - L3
      - high
      - The first strip after reset, or after a reset at row 20, reads
@@ -100,8 +100,8 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        power-up state.
      - Row valid bits and strip tags are control state and are cleared by
        reset, and a row without its valid bit reads zero (section 4.5).
-     - ``test=reset``, reset inside a strip followed by a new strip.
-       ``signoff run signoff/gunma_vep.toml``, check ``gatesim`` from random
+     - ``test=reset``, reset inside a strip followed by a new strip
+       (passes). ``signoff run signoff/gunma_vep.toml``, check ``gatesim`` from random
        starts and from all ones (not yet run).
    * - L4
      - medium
@@ -111,7 +111,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
      - The top and each tile hold two configuration sets, and every row
        carries the index of its set (sections 3.2 and 6).
      - ``test=sets``, back-to-back strips that differ in scales, time step
-       and boundary bits, checked bit-exact (not yet run).
+       and boundary bits, checked bit-exact (passes).
    * - L5
      - medium
      - Requiring a beat count that is a multiple of 8 rejects valid strips at
@@ -120,7 +120,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        ``TILE_COUNT``/2 beats, and a strip is checked in whole rows and
        against its geometry (sections 3.1 and 3.3).
      - ``test=malformed``, a partial row and a row count that disagrees with
-       the geometry (not yet run). No run at 12 tiles is listed, so the
+       the geometry (passes). No run at 12 tiles is listed, so the
        6-beat row is not covered.
    * - B1
      - high
@@ -182,7 +182,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        computed with the constants of C.
      - A packet for a set in use is kept in ``vep_config``, and
        ``s_axis_tready`` stays low until that set is free (section 3.2).
-     - ``test=sets`` (not yet run).
+     - ``test=sets`` (passes).
    * - R2
      - high
      - The source stops after the first row of strip B until it sees the
@@ -193,7 +193,7 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        rows) of its rows in the FIFO, and the unfinished strip is drained
        otherwise. The first start waits for a backlog of 10 rows, and no
        drain row is granted inside a strip (section 5.3, rules 3 to 5).
-     - ``test=pause`` and ``test=workload`` (not yet run).
+     - ``test=pause`` and ``test=workload`` (passes).
    * - R3
      - high
      - The drop analysis of the top loaded its mesh only with 2.5 mW per
@@ -213,5 +213,5 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
      - The control of the top stays in reset while any of the last five
        registered samples of ``rst_n`` is low, so it leaves reset in the
        same cycle as the tiles (section 7).
-     - ``test=reset``, one-cycle reset pulse with results in flight (not yet
-       run).
+     - ``test=reset``, one-cycle reset pulse with results in flight
+       (passes).

@@ -573,8 +573,10 @@ drain row.
 4.9 Lane schedule
 -----------------
 
-.. The lane schedule table is section 4.9 of this document once the tile RTL
-.. fixes it.
+The lane schedule is given in *gunma-vep tile lane schedule*: the lane slots
+of every phase, each product with its lane and cycles, every narrowing with
+its cycle, and the record's cycle table from t-1 to t24. It places the 28
+products of section 2.7 on the four lanes and leaves 4 slots free.
 
 4.10 Tile ports
 ---------------
