@@ -140,8 +140,7 @@ module vep_stress (
   logic signed [17:0] memory_sum_q;
 
   for (genvar component = 0; component < 3; component++) begin : g_memory
-    logic        load_clk;
-    logic [15:0] value_n [3];
+    logic load_clk;
 
     vep_clock_gate gate (
       .clk         (clk),
@@ -150,14 +149,14 @@ module vep_stress (
       .gated_clk   (load_clk)
     );
 
-    always_ff @(posedge load_clk) begin
-      for (int mechanism = 0; mechanism < 3; mechanism++) begin
-        value_n[mechanism] <= ~memory_new[mechanism];
-      end
-    end
-
     for (genvar mechanism = 0; mechanism < 3; mechanism++) begin : g_mechanism
-      assign memory_q[component][mechanism] = ~value_n[mechanism];
+      logic [15:0] value_n;
+
+      always_ff @(posedge load_clk) begin
+        value_n <= ~memory_new[mechanism];
+      end
+
+      assign memory_q[component][mechanism] = ~value_n;
     end
   end
 
