@@ -58,7 +58,8 @@
       "+test=rowend",
       "+test=sets",
       "+test=pause",
-      "+test=reset"
+      "+test=reset",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/spec.rst",

@@ -251,6 +251,47 @@ CLAMP_SCALES = (
 )
 
 
+# Scale sets whose derived shifts pass the upper limit by more than the
+# field holds (k of 64 and more, s and u of 32 and more), so a missing clamp
+# gives a small shift instead of the limit.
+WRAP_SCALES = (
+    {"e_vx": -20, "e_vz": -20, "e_txx": 0, "e_tzz": 1, "e_txz": -5, "e_r": -32,
+     "q_v": 40, "q_s": 63, "q_r": 30},
+    {"e_vx": -20, "e_vz": 15, "e_txx": -20, "e_tzz": -20, "e_txz": 15, "e_r": -32,
+     "q_v": 55, "q_s": 60, "q_r": 63},
+)
+
+
+def relaxation_strip(rng, rows, depth):
+    """Memory-variable sums that pass through unchanged, built for rounding.
+
+    With a_l = 2^17 - 1 and b_l = 0 every memory variable keeps its value, so
+    the sum narrowed by u is set here. Every sum is -(2^(u-1) - 2^j): the
+    half bit and bit j are the only ones set below the quotient, which rounds
+    to zero only when bit j is seen. j steps along the rows and columns.
+    """
+    config = plausible_config(rng, 0, (0, 0, 0, 0))
+    e_r = min(config["e_txx"], config["e_tzz"], config["e_txz"]) - depth
+    config.update({"e_r": e_r, "q_r": STRAIN_SHIFT + max(config["e_vx"], config["e_vz"]) - e_r})
+    for mechanism in range(3):
+        config[f"a{mechanism}"] = COEFFICIENT_MAX
+        config[f"b{mechanism}"] = 0
+    cells = plausible_cells(rng, rows, 1 / 4)
+    shape = (rows, COLUMNS)
+    position = np.arange(rows)[:, None] + np.arange(COLUMNS)[None, :]
+    shifts = model.derived_shifts(config)
+    for offset, component in enumerate(("xx", "zz", "xz")):
+        u = shifts[f"u_{component}"]
+        bit = (position + 3 * offset) % (u - 1)
+        total = (1 << bit) - (1 << (u - 1))
+        first = rng.integers(-6000, 6000, size=shape, endpoint=True)
+        second = rng.integers(-6000, 6000, size=shape, endpoint=True)
+        cells[f"r{component}0"] = total - first - second
+        cells[f"r{component}1"] = first
+        cells[f"r{component}2"] = second
+    return config, cells
+
+
 def corner_strips():
     rng = np.random.default_rng(303)
     strips = []
@@ -286,6 +327,14 @@ def corner_strips():
 
     config = plausible_config(rng, 1, (1, 1, 1, 1))
     strips.append((config, plausible_cells(rng, 1, 1 / 4)))
+
+    for scales in WRAP_SCALES:
+        config = plausible_config(rng, 0, (0, 0, 0, 0))
+        config.update(scales)
+        strips.append((config, plausible_cells(rng, 6, 1 / 4)))
+
+    for depth in (7, 12):
+        strips.append(relaxation_strip(rng, 8, depth))
     return strips
 
 

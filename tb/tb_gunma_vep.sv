@@ -26,6 +26,10 @@ module tb_gunma_vep;
   localparam int SETS_HOLD_CYCLES = 400;
   localparam int HELD_LOW_CYCLES  = 64;
   localparam int HELD_WAIT_LIMIT  = 600;
+  localparam int FULL_LOW_CYCLES  = 24;
+  localparam int FULL_WAIT_LIMIT  = 800;
+  localparam int SINK_BURST_MAX   = 48;
+  localparam int TAIL_STOP_CYCLES = 48;
 
   // ===========================================================================
   // Design under test
@@ -626,6 +630,42 @@ module tb_gunma_vep;
     finish_case();
   endtask
 
+  // The sink stops until the input FIFO is full with the source offering in
+  // every cycle, then takes a burst of beats, over and over.
+  task automatic run_backpressure();
+    int low_cycles;
+    int waited;
+    int burst;
+    int full_count;
+    reset_design(8);
+    start_case("workload");
+    full_count = 0;
+    while (sink_index < output_count) begin
+      sink_hold = 1'b1;
+      low_cycles = 0;
+      waited = 0;
+      while (low_cycles < FULL_LOW_CYCLES && waited < FULL_WAIT_LIMIT
+             && (source_index < input_count || waited < TAIL_STOP_CYCLES)) begin
+        cycle();
+        waited++;
+        low_cycles = input_waiting ? low_cycles + 1 : 0;
+      end
+      if (low_cycles >= FULL_LOW_CYCLES) begin
+        full_count++;
+      end
+      burst = sink_index + random_range(1, SINK_BURST_MAX);
+      sink_hold = 1'b0;
+      while (sink_index < burst && sink_index < output_count) begin
+        cycle();
+      end
+    end
+    $display("input FIFO full with the source waiting %0d times", full_count);
+    if (full_count == 0) begin
+      fail("s_axis_tready never stayed low with m_axis_tready held low");
+    end
+    finish_case();
+  endtask
+
   task automatic run_reset();
     int tail_count;
     int low_cycles;
@@ -679,6 +719,21 @@ module tb_gunma_vep;
     $display("one-cycle reset at cycle %0d", cycle_count + 1);
     reset_design(1);
     start_case("after_reset");
+    finish_case();
+
+    // One-cycle reset in the first strip after a reset, so that the next
+    // strip has the same tag
+    reset_design(8);
+    start_case("workload");
+    while (sink_index < 2 * BEATS_PER_ROW) begin
+      cycle();
+    end
+    while (!output_taken) begin
+      cycle();
+    end
+    $display("one-cycle reset in the first strip at cycle %0d", cycle_count + 1);
+    reset_design(1);
+    start_case("midpacket");
     finish_case();
   endtask
 
@@ -751,16 +806,17 @@ module tb_gunma_vep;
 
     $display("run %s, seed %0d, period %.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":  run_workload();
-      "random":    run_random();
-      "corners":   run_plain("corners");
-      "midpacket": run_plain("midpacket");
-      "malformed": run_plain("malformed");
-      "rowend":    run_plain("rowend");
-      "sets":      run_sets();
-      "pause":     run_pause();
-      "reset":     run_reset();
-      default:     fail($sformatf("unknown run '%s'", test_name));
+      "workload":     run_workload();
+      "random":       run_random();
+      "corners":      run_plain("corners");
+      "midpacket":    run_plain("midpacket");
+      "malformed":    run_plain("malformed");
+      "rowend":       run_plain("rowend");
+      "sets":         run_sets();
+      "pause":        run_pause();
+      "reset":        run_reset();
+      "backpressure": run_backpressure();
+      default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
   end
