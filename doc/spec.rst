@@ -604,7 +604,10 @@ north_scan_in, south_scan_out           in/out  2      south-running scan chains
 ======================================  ======  =====  ================================
 
 The scan outputs are driven low in the RTL, and the flow stitches the chains.
-``scan_en`` and the position pass through the tile without a register. An own
+``scan_en`` passes through the tile without a register. The position passes
+through one register in each tile, loaded straight from the south input, so
+tile row j holds its position j + 1 cycles after the clock starts, before any
+reset can reach it. An own
 or forward output on an edge that faces neither neighbour column drives zero.
 
 5 Top

@@ -81,9 +81,11 @@ module vep_tile_control (
   logic [3:0] position_q;
   logic [3:0] north_position_q;
 
+  // Both registers load from the port, so tile row 3 holds its position four
+  // cycles after power-up, before the first reset can reach its delay tap.
   always_ff @(posedge clk) begin
     position_q       <= south_position;
-    north_position_q <= {position_q[3:2] + 2'd1, position_q[1:0]};
+    north_position_q <= {south_position[3:2] + 2'd1, south_position[1:0]};
   end
 
   assign north_position = north_position_q;
