@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/gunma_vep/config.mk",
     "sdc": [
-      "flow/sdc/gunma_vep_func.sdc",
-      "flow/sdc/gunma_vep_scan_shift.sdc"
+      "flow/sdc/gunma_vep_func.sdc"
     ]
   },
   "goal": {

@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/vep_tile/config.mk",
     "sdc": [
-      "flow/sdc/vep_tile_func.sdc",
-      "flow/sdc/vep_tile_scan_shift.sdc"
+      "flow/sdc/vep_tile_func.sdc"
     ]
   },
   "goal": {

@@ -141,8 +141,9 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        synthesis settings alone move the count by half. The planned size is
        held by the first-synthesis count and the ``TILE_COUNT`` rule, and the
        area by the outline at 57% utilization.
-     - First-synthesis cell counts recorded in runs/ (not yet recorded).
-       ``scripts/check_floorplan.py`` for the utilization (not built yet).
+     - First-synthesis cell counts recorded in runs/ (runs T1, T2 and P1:
+       35,023 cells a tile, 18,832 of the top's own). ``scripts/check_floorplan.py``
+       for the utilization of the placed tile (56.9% in run T2).
    * - B3
      - medium
      - SRAM power alone puts 1.7 to 1.9 W/mm2 into the bands. With a single
@@ -161,7 +162,9 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
      - ``TILE_COUNT`` is 12 or 16 only, and 16 unless a tile exceeds about
        25,400 cells. The throughput goal follows ``TILE_COUNT``.
      - First-synthesis cell counts and the ``TILE_COUNT`` choice recorded in
-       runs/ (not yet recorded).
+       runs/ (run T2). The tile's 35,023 cells exceed the threshold, so the
+       rule gives 12. ``TILE_COUNT`` stays 16 for the locked throughput
+       goal, and the choice is open.
    * - B5
      - medium
      - Delaying the tile-facing registers of the top, 25 to 34% of its flops,

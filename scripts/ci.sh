@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh : checks run on every landing
+# =============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+root=$PWD
+
+# Reference model and generated cases
+python3 -m unittest model/test_vep_model.py
+python3 model/vep_cases.py >"$out/cases.log"
+git diff --exit-code --stat -- tests/cases
+
+# Function of each level: lock, design, bench and mutants
+top_function() {
+    signoff run signoff/gunma_vep.toml --only lock,design,bench,mutants --out "$out/top_function"
+}
+
+tile_function() {
+    signoff run signoff/vep_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+}
+
+# Tile flow through global placement, its checks, its views, then the top's
+# synthesis against those views and the early checks of both levels
+flow_lane() {
+    TILE_WORK="$root/$out/tile_flow" NUM_CORES=6 scripts/ci_tile_flow.sh
+    placed="$root/$out/tile_flow/results/asap7/vep_tile/base/3_3_place_gp.odb"
+    signoff run signoff/vep_tile.toml --early "$placed" --out "$out/tile_early"
+    openroad -python scripts/check_floorplan.py tile "$placed" flow/vep_tile/config.mk
+
+    views="$root/$out/tile_views"
+    mkdir -p "$views"
+    for view in "slow WC" "fast BC"; do
+        set -- $view
+        make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/vep_tile/config.mk" \
+            WORK_HOME="$root/$out/tile_views_work" FLOW_VARIANT=base NUM_CORES=2 \
+            CORNERS= CORNER="$2" run RUN_SCRIPT="$root/scripts/tile_views.tcl" \
+            STAGE_ODB="$placed" VIEWS_DIR="$views" VIEW_NAME="$1" \
+            FUNC_SDC_FILE="$root/flow/sdc/vep_tile_func.sdc" RUN_LOG_NAME_STEM="views_$1"
+    done
+
+    make -f flow/gunma_vep/top.mk TOP_BUILD="$root/$out/top_flow" TILE_VIEWS="$views" NUM_CORES=4 top-synth
+    signoff run signoff/gunma_vep.toml --early "$out/top_flow/synth.v" -D tile="$out/tile_views" --out "$out/top_early"
+}
+
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+
+top_function >"$out/top_function.log" 2>&1 &
+first=$!
+tile_function >"$out/tile_function.log" 2>&1 &
+second=$!
+flow_lane >"$out/flow_lane.log" 2>&1 &
+third=$!
+
+status=0
+for job in "$first:top_function" "$second:tile_function" "$third:flow_lane"; do
+    if wait "${job%%:*}"; then
+        echo "ci: ${job#*:} passed"
+    else
+        echo "ci: ${job#*:} FAILED"
+        tail -n 40 "$out/${job#*:}.log"
+        status=1
+    fi
+done
+
+exit $status
