@@ -34,9 +34,7 @@ Tile      vep_tile     one column of the strip          22,000
 ========  ===========  ===============================  ==================
 
 The tile count is the parameter ``TILE_COUNT`` of ``gunma_vep``. It takes
-whole tile rows of four, so 12 or 16. It was set to 16 after the first
-synthesis because ``TILE_COUNT`` tiles plus the top then lie nearer 370,000
-cells (section 12.1).
+whole tile rows of four, so 12 or 16, and is 16 as built (section 12.1).
 
 2 Numbers and formats
 =====================
@@ -934,10 +932,13 @@ of 350 ps.
 12.1 Cell counts and tile count
 -------------------------------
 
-The tile count is 16 unless a tile exceeds about 25,400 cells at its first
-synthesis, in which case 12 tiles bring the cluster nearer 370,000 cells. The
-count at the first synthesis of each level is recorded in the run table of
-the block.
+The rule for the tile count takes whichever of 12 and 16 brings the cluster
+nearer 370,000 cells, which is 16 only while a tile has fewer than about
+25,400 cells. The tile synthesizes to 35,023 cells and the top's own logic to
+18,832, so the rule gives 12 tiles (about 439,000 cells against 579,000 for
+16). ``TILE_COUNT`` is kept at 16, because the throughput target of 16 cells
+per 8 cycles needs 16 tiles, and 12 tiles give 12. The counts are recorded in
+the run table of the block.
 
 12.2 Static drop
 ----------------
