@@ -1,0 +1,115 @@
+# =============================================================================
+# config.mk
+# ORFS settings of the cluster top by stage
+# =============================================================================
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT  := $(abspath $(TOP_FLOW)/../..)
+
+include $(TOP_FLOW)/../common/asap7.mk
+
+export DESIGN_NAME     = gunma_vep
+export DESIGN_NICKNAME = gunma_vep
+
+# =============================================================================
+# Hardened tile and row-staging SRAM
+# =============================================================================
+
+# The tile's views come from its own flow; another folder can be given on
+# make's command line.
+TILE_VIEWS ?= $(PROJECT)/build/flow_tile/results/asap7/vep_tile/base
+SRAM_LEF    = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/vep_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_slow.lib
+export ADDITIONAL_GDS  = $(TILE_VIEWS)/6_final.gds
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_fast.lib
+
+# The SRAM has no layout
+export GDS_ALLOW_EMPTY = fake.*
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# The tile is taken from its Liberty as a black box. Its RTL stays in the
+# design's file list for simulation only.
+TOP_RTL ?= $(addprefix $(PROJECT)/rtl/, \
+             gunma_vep.sv \
+             vep_stream_in.sv \
+             vep_config.sv \
+             vep_sequencer.sv \
+             vep_distribute.sv \
+             vep_collect.sv \
+             vep_stream_out.sv \
+             vep_sram_128x64.sv \
+             vep_clock_gate.sv)
+
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE      = $(PROJECT)/flow/sdc/gunma_vep_func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Outline: 16 tiles of 76.032 x 75.6 um in a 4 x 4 array with 6.912 and
+# 6.48 um channels, a 22.464 um west band (output SRAMs and collection), a
+# 45.36 um south band (input SRAMs, distribution, control), a 4.32 um east
+# strip for the tie cells of the array's east edge and a 45.36 um north strip
+# that holds the keep-out 5.36 um clear of the top tile row.
+export DIE_AREA  = 0 0 352.512 412.56
+export CORE_AREA = 0.864 1.08 351.648 411.48
+
+export TILE_ORIGIN    = 22.464 45.36
+export TILE_CHANNEL_X = 6.912
+export TILE_CHANNEL_Y = 6.48
+export KEEPOUT_AREA   = 312.512 372.56 352.512 412.56
+
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS     = $(TOP_FLOW)/io.tcl
+
+# Stream ports run over the SRAMs of their own edge: south pins on M5, west
+# pins on M6.
+export IO_PLACER_V = M5
+export IO_PLACER_H = M6
+
+# =============================================================================
+# Macros, taps and power grid
+# =============================================================================
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export TOP_INPUT_SRAMS     = *input_fifo*
+export TOP_OUTPUT_SRAMS    = *output_fifo*
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL     = $(TOP_FLOW)/pdn.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY  = 0.60
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
+
+# Chains are stitched after the placement that ignores the ports, before
+# timing-driven placement buffers the scan ports.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         =
+
+# =============================================================================
+# Clock tree and routing
+# =============================================================================
+
+# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead
+# of the registers beside them. The clock-tree stage must take the SRAMs'
+# clock pins off the clock net before the tree and join them to the register
+# tree after it, in its PRE_CTS_TCL and POST_CTS_TCL hooks.
+
+# Signals on M1 to M7; M8 and M9 carry the power mesh only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

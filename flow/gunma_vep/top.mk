@@ -1,0 +1,64 @@
+# =============================================================================
+# top.mk
+# Make targets of the cluster top's flow
+# =============================================================================
+
+TOP_FLOW  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT   := $(abspath $(TOP_FLOW)/../..)
+FLOW_HOME ?= /opt/orfs/flow
+
+include $(PROJECT)/flow/common/cells.mk
+
+TOP_BUILD    ?= $(PROJECT)/build/flow_top
+TILE_VIEWS   ?= $(PROJECT)/build/flow_tile/results/asap7/vep_tile/base
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 4
+TOP_RESULTS   = $(TOP_BUILD)/results/asap7/gunma_vep/$(FLOW_VARIANT)
+
+ORFS = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+         WORK_HOME=$(TOP_BUILD) \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(NUM_CORES)
+
+.PHONY: top-synth top-floorplan top-place top-report-global-place top-report-place
+.PHONY: top-early top-check top-check-bad top-image top-clean
+
+# Synthesis runs alone first, because its cell list differs from the rest.
+top-synth:
+	mkdir -p $(TOP_BUILD)
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+
+top-floorplan: top-synth
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" floorplan
+
+top-place: top-floorplan
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
+
+# Stage figures: timing at SS and FF, cells, SLVT share
+STAGE_REPORT = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/stage_report.tcl
+
+top-report-global-place:
+	$(STAGE_REPORT) STAGE_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=report_3_3_place_gp
+
+top-report-place:
+	$(STAGE_REPORT) STAGE_ODB=3_place.odb RUN_LOG_NAME_STEM=report_3_place
+
+top-early: top-synth
+	cd $(PROJECT) && signoff run signoff/gunma_vep.toml --early $(TOP_BUILD)/synth.v --out build/signoff_early_top
+
+top-check: top-place
+	openroad -python $(PROJECT)/scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk
+
+# The check must fail on a placed database with planted faults.
+top-check-bad: top-place
+	PLACED_ODB=$(TOP_RESULTS)/3_place.odb BAD_ODB=$(TOP_BUILD)/bad_floorplan.odb openroad -exit $(PROJECT)/tests/cases/check_floorplan_bad.tcl
+	! openroad -python $(PROJECT)/scripts/check_floorplan.py top $(TOP_BUILD)/bad_floorplan.odb $(TOP_FLOW)/config.mk
+
+# Picture of the placed top
+top-image: top-place
+	openroad -python $(TOP_FLOW)/layout_image.py $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/3_place_$(FLOW_VARIANT).png
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_BUILD)/synth.v

@@ -1,0 +1,60 @@
+# =============================================================================
+# config.mk
+# ORFS settings of the compute tile by flow stage
+# =============================================================================
+
+TILE_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_DIR)/../..)
+
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export DESIGN_NAME     = vep_tile
+export DESIGN_NICKNAME = vep_tile
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/vep_*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/flow/sdc/vep_tile_func.sdc
+export FUNC_SDC_FILE   = $(PROJECT_ROOT)/flow/sdc/vep_tile_func.sdc
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Die and core in um for 57% placed utilization, as outline.py gives them
+# from a placement of the current RTL.
+# The die is a whole number of 0.432 um by 2.16 um origin steps, and the core
+# is inset by 1.08 um (20 sites, 4 rows), so rows, sites and M4 and M5 tracks
+# of every placed tile coincide with the top's.
+export DIE_AREA  = 0    0    93.312 97.200
+export CORE_AREA = 1.08 1.08 92.232 96.120
+
+export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
+
+# Power grid, read by pdn.tcl and by pins.tcl, which keeps the M5 pins off
+# the strap lanes. Each strap pair is centred TILE_STRAP_OFFSET from the core
+# edge, ground first, and the ring lies in the 1.08 um core margin.
+export PDN_TCL            = $(TILE_DIR)/pdn.tcl
+export TILE_STRAP_WIDTH   = 0.12
+export TILE_STRAP_SPACING = 0.072
+export TILE_STRAP_PITCH   = 5.4
+export TILE_STRAP_OFFSET  = 2.7
+export TILE_RING_OFFSET   = 0.084
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY = 0.66
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Hold is repaired 10 ps past zero, because a block's hold reads a few ps
+# worse in flat timing of the cluster than alone.
+export HOLD_SLACK_MARGIN = 10
