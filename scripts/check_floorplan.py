@@ -322,7 +322,8 @@ def check_top(block, flow, um):
             fail(f"scan: no port scan_in[{chain}]")
             continue
         count, end = walk_chain(port.getNet(), lambda load: isinstance(load, odb.dbITerm)
-                                and load.getInst().getMaster().getName() == "vep_tile")
+                                and load.getInst().getMaster().getName() == "vep_tile"
+                                and "scan_in" in load.getMTerm().getName())
         if end is None:
             fail(f"scan: chain {chain} does not reach a tile")
             continue
@@ -450,7 +451,10 @@ def check_tile(block, flow, um):
             if port is None or port.getNet() is None:
                 fail(f"scan: no port {start}[{index}]")
                 continue
-            count, found = walk_chain(port.getNet(), lambda load: isinstance(load, odb.dbBTerm))
+            # A chain flop can also drive a functional output port, so only a
+            # scan output ends the walk.
+            count, found = walk_chain(port.getNet(), lambda load: isinstance(load, odb.dbBTerm)
+                                      and "scan_out" in load.getName())
             if found is None or found.getName() != f"{end}[{index}]":
                 fail(f"scan: chain from {start}[{index}] does not end at {end}[{index}]")
             total += count

@@ -32,6 +32,13 @@ flow_lane() {
     signoff run signoff/vep_tile.toml --early "$placed" --out "$out/tile_early"
     openroad -python scripts/check_floorplan.py tile "$placed" flow/vep_tile/config.mk
 
+    # The same check must fail on the unplaced, unstitched floorplan.
+    unstitched="$root/$out/tile_flow/results/asap7/vep_tile/base/2_1_floorplan.odb"
+    if openroad -python scripts/check_floorplan.py tile "$unstitched" flow/vep_tile/config.mk; then
+        echo "check_floorplan passed an unstitched floorplan"
+        exit 1
+    fi
+
     views="$root/$out/tile_views"
     mkdir -p "$views"
     for view in "slow WC" "fast BC"; do
