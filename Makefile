@@ -49,7 +49,7 @@ TILE_VIEWS  ?= $(abspath $(BUILD))/tile_views
 
 tile-views:
 	mkdir -p $(TILE_VIEWS)
-	for view in "slow WC" "fast BC"; do \
+	for view in "slow WC" "typ TC" "fast BC"; do \
 	  set -- $$view; \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/vep_tile/config.mk \
 	    WORK_HOME=$(abspath $(BUILD))/tile_views_work FLOW_VARIANT=base NUM_CORES=2 \

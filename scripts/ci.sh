@@ -41,7 +41,7 @@ flow_lane() {
 
     views="$root/$out/tile_views"
     mkdir -p "$views"
-    for view in "slow WC" "fast BC"; do
+    for view in "slow WC" "typ TC" "fast BC"; do
         set -- $view
         make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/vep_tile/config.mk" \
             WORK_HOME="$root/$out/tile_views_work" FLOW_VARIANT=base NUM_CORES=2 \

@@ -4,7 +4,7 @@
 
 # Run through ORFS's run target with one corner loaded: STAGE_ODB names a
 # database (in RESULTS_DIR unless absolute), VIEWS_DIR the output folder and
-# VIEW_NAME the view's corner name (slow or fast).
+# VIEW_NAME the view's corner name (slow, typ or fast).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
