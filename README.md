@@ -45,8 +45,17 @@ cells per 8 cycles. This is open (`runs/t1_t2_tile_first_synthesis_and_placement
 Open items: the top's placement with the real tile abstract, the clock tree,
 timing repair, routing and GDS at both levels, full `signoff` runs, flat
 timing and link skew, the scan shift simulation and the four-state reset
-simulation. One mutant survivor is read as unobservable (`runs/m1_mutants.rst`):
-the result slice's valid bit is driven by every tile and read by nothing.
+simulation (`signoff/pending`).
+
+Known weaknesses:
+
+- The result slice's valid bit is driven by every tile and read by nothing in
+  the top, so a mutant there cannot be caught at the ports (`runs/m1_mutants.rst`).
+- The 12-tile build elaborates and passed the top's unit benches with a tile
+  stub only; no bench case is 12 cells wide.
+- Back-to-back strips start without a drain only while the input FIFO holds
+  9 rows of the next strip; it holds at most 10 waiting rows, so the margin
+  is one row (specification, section 5.3).
 
 ## Test command
 
