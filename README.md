@@ -67,7 +67,9 @@ It installs what it uses, then runs `make ci` (`scripts/ci.sh`): the model's
 self-checks and a check that the generated cases are current; `signoff run
 --only lock,design,bench,mutants` at both levels; the tile flow through global
 placement with its constraint, macro and supply checks; `signoff run --early`
-on both levels; and the project's floorplan and scan check.
+on both levels; and the project's floorplan and scan check, which must also
+fail on the unstitched floorplan. A run of `.ci/run` with an empty HOME on
+commit cc669f2 passed every lane in about 17 minutes.
 
 ## Tools
 
