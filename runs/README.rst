@@ -57,6 +57,26 @@ tree yet. Hold is at FF. An empty cell was not measured in that run.
      -
      - 4,843
      - 34,003
+   * - T3
+     - vep_tile
+     - detailed placement, committed outline
+     - -4.0
+     - -0.013
+     - -87
+     -
+     -
+     -
+     - 34,441
+   * - T3
+     - vep_tile
+     - quick clock tree
+     - -38.3
+     - -0.151
+     - -2.4
+     -
+     -
+     -
+     - 37,619
    * - P1
      - gunma_vep
      - global placement, stand-in tile abstract
@@ -87,5 +107,6 @@ tiles and 21 SRAMs.
 =========
 
 - ``t1_t2_tile_first_synthesis_and_placement.rst``: runs T1 and T2.
+- ``t3_tile_final_outline.rst``: run T3.
 - ``p1_top_placement_stand_in.rst``: run P1.
 - ``m1_mutants.rst``: the mutant runs of both levels.

@@ -13,7 +13,7 @@ array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 ![Placed top](runs/img/gunma_vep_placed.png)
 
 *Placed top (run P1 in `runs/`), drawn with a 76 x 76 um stand-in tile abstract;
-the placed tile is 93.7 x 95.0 um, so this picture is not the final floorplan.*
+the placed tile is 93.3 x 97.2 um, so this picture is not the final floorplan.*
 
 ## Status
 
@@ -32,10 +32,10 @@ commit that holds this README and name the run behind them (`runs/`).
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1 |
 | Tile size | planned 22,000 cells | 35,023 at synthesis | T2 |
 | Top size | planned 15,000 cells of its own | 18,832 at synthesis | P1 |
-| Tile utilization | 57% | 56.9% placed | T2 |
-| Placed WNS at SS, tile | within 5% of 1 ns | -8.1 ps | T2 |
+| Tile utilization | 57% | 56.9% placed | T3 |
+| Placed WNS at SS, tile | within 5% of 1 ns | -4.0 ps (-38.3 ps after a quick clock tree) | T3 |
 | Placed WNS at SS, top | within 5% of 1 ns | +52.4 ps, stand-in tile abstract | P1 |
-| SLVT share | at most 28% per level | 0.0% tile, 0.0% top (placed) | T2, P1 |
+| SLVT share | at most 28% per level | 0.0% tile, 0.0% top (placed) | T3, P1 |
 | Clock, hold, IR drop, DRC, LVS | specification targets | not run | - |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
