@@ -98,6 +98,17 @@ tree yet. Hold is at FF. An empty cell was not measured in that run.
      - 101,310
      - 22,143
 
+   * - P2
+     - gunma_vep
+     - detailed placement, tile views from global placement
+     - -114.7
+     - -3.366
+     - -16.3
+     - 0 (global route)
+     -
+     -
+     - 22,540
+
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
 which the flow repairs after the tree. The top's cell area includes the 16
@@ -109,4 +120,5 @@ tiles and 21 SRAMs.
 - ``t1_t2_tile_first_synthesis_and_placement.rst``: runs T1 and T2.
 - ``t3_tile_final_outline.rst``: run T3.
 - ``p1_top_placement_stand_in.rst``: run P1.
+- ``p2_top_placement.rst``: run P2.
 - ``m1_mutants.rst``: the mutant runs of both levels.

@@ -55,24 +55,24 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # Floorplan
 # =============================================================================
 
-# Outline: 16 tiles of 76.032 x 75.6 um in a 4 x 4 array with 6.912 and
-# 6.48 um channels, a 22.464 um west band (output SRAMs and collection), a
-# 45.36 um south band (input SRAMs, distribution, control), a 4.32 um east
-# strip for the tie cells of the array's east edge and a 45.36 um north strip
-# that holds the keep-out 5.36 um clear of the top tile row.
-export DIE_AREA  = 0 0 352.512 412.56
-export CORE_AREA = 0.864 1.08 351.648 411.48
+# The outline holds 16 tiles of 93.312 x 97.2 um in a 4 x 4 array with 6.912
+# and 6.48 um channels, a 22.464 um west band (output SRAMs and collection),
+# a 45.36 um south band (input SRAMs, distribution and control), a 4.32 um
+# east strip for the tie cells of the array's east edge and a 45.36 um north
+# strip, which keeps the keep-out 5.36 um clear of the top tile row.
+export DIE_AREA  = 0 0 421.632 498.96
+export CORE_AREA = 0.864 1.08 420.768 497.88
 
 export TILE_ORIGIN    = 22.464 45.36
 export TILE_CHANNEL_X = 6.912
 export TILE_CHANNEL_Y = 6.48
-export KEEPOUT_AREA   = 312.512 372.56 352.512 412.56
+export KEEPOUT_AREA   = 381.632 458.96 421.632 498.96
 
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS     = $(TOP_FLOW)/io.tcl
 
-# Stream ports run over the SRAMs of their own edge: south pins on M5, west
-# pins on M6.
+# The stream ports reach their logic over the SRAMs of their edge, so the
+# south pins are on M5 and the west pins on M6.
 export IO_PLACER_V = M5
 export IO_PLACER_H = M6
 

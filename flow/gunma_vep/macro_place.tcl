@@ -82,15 +82,13 @@ if {[llength $inputs] != 12 || [llength $outputs] != 9} {
 }
 lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 
-# Output SRAMs stand in a column on the west edge, beside the array, with
-# their pins facing east. Origins on the 0.048 um grid put the pins on M4
-# tracks.
-set gap 2.16
-set column_height [expr {9 * $sram_height + 8 * $gap}]
-set y [snap [expr {$origin_y + ($array_top - $origin_y - $column_height) / 2}] 0.048]
-foreach name $outputs {
-  place_macro -macro_name $name -location [list $core_x0 $y] -orientation MY
-  set y [expr {$y + $sram_height + $gap}]
+# Output SRAMs stand in a column on the west edge, spread over the height of
+# the array, with their pins facing east. Origins on the 0.048 um grid put
+# the pins on M4 tracks.
+set step [expr {($array_top - $origin_y - $sram_height) / 8}]
+for {set index 0} {$index < 9} {incr index} {
+  set y [snap [expr {$origin_y + $index * $step}] 0.048]
+  place_macro -macro_name [lindex $outputs $index] -location [list $core_x0 $y] -orientation MY
 }
 
 # Input SRAMs stand in six pairs along the south edge, under the array. The
@@ -130,3 +128,24 @@ for {set row 0} {$row < 4} {incr row} {
     }
   }
 }
+
+# A link is one wire from pin to pin, and a channel has no row for a buffer,
+# so repair must leave every net that joins tiles alone. Without this, timing-
+# driven placement tried to buffer a link and stopped (RSZ-2008).
+set links 0
+foreach net [$block getNets] {
+  set tile_pins 0
+  set other_pins [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] in [dict values $tiles]} {
+      incr tile_pins
+    } else {
+      incr other_pins
+    }
+  }
+  if {$tile_pins >= 2 && $other_pins == 0} {
+    $net setDoNotTouch 1
+    incr links
+  }
+}
+utl::info FLW 926 "macro_place: $links tile-to-tile nets kept from repair"

@@ -12,8 +12,7 @@ array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 
 ![Placed top](runs/img/gunma_vep_placed.png)
 
-*Placed top (run P1 in `runs/`), drawn with a 76 x 76 um stand-in tile abstract;
-the placed tile is 93.3 x 97.2 um, so this picture is not the final floorplan.*
+*Placed top with the real tile views (run P2 in `runs/`), 421.6 x 499.0 um.*
 
 ## Status
 
@@ -31,18 +30,20 @@ commit that holds this README and name the run behind them (`runs/`).
 | Bench, 11 runs bit-exact | BENCH PASS | all pass, 2.8 s together | `signoff --only bench`, both levels |
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1 |
 | Tile size | planned 22,000 cells | 35,023 at synthesis | T2 |
-| Top size | planned 15,000 cells of its own | 18,832 at synthesis | P1 |
+| Top size | planned 15,000 cells of its own | 18,795 at synthesis | P2 |
 | Tile utilization | 57% | 56.9% placed | T3 |
 | Placed WNS at SS, tile | within 5% of 1 ns | -4.0 ps (-38.3 ps after a quick clock tree) | T3 |
-| Placed WNS at SS, top | within 5% of 1 ns | +52.4 ps, stand-in tile abstract | P1 |
-| SLVT share | at most 28% per level | 0.0% tile, 0.0% top (placed) | T3, P1 |
+| Placed WNS at SS, top | within 5% of 1 ns | -114.7 ps (missed; slot-phase fan-out in the top's RTL) | P2 |
+| SLVT share | at most 28% per level | 0.0% tile, 0.0% top (placed) | T3, P2 |
 | Clock, hold, IR drop, DRC, LVS | specification targets | not run | - |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
 gives 12 for a tile of 35,023 cells; 16 is kept because the locked goal is 16
 cells per 8 cycles. This is open (`runs/t1_t2_tile_first_synthesis_and_placement.rst`).
 
-Open items: the top's placement with the real tile abstract, the clock tree,
+Open items: the top's placed timing (the slot-phase fan-out in `vep_collect`
+and `vep_distribute`), the outline (421.6 x 499.0 um, larger than the first
+estimate), the clock tree,
 timing repair, routing and GDS at both levels, full `signoff` runs, flat
 timing and link skew, the scan shift simulation and the four-state reset
 simulation (`signoff/pending`).
