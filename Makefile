@@ -43,20 +43,57 @@ tile-%:
 top-%:
 	$(MAKE) -f flow/gunma_vep/top.mk $@
 
-# Abstract and timing views of the placed tile, one corner a session
+# Abstract and timing views of a level, one corner a session: from the
+# placement by default, or from a later stage with VIEW_TREE=1 and, once
+# routed, its SPEF
 TILE_PLACED ?= $(abspath $(BUILD))/flow_tile/results/asap7/vep_tile/base/3_place.odb
 TILE_VIEWS  ?= $(abspath $(BUILD))/tile_views
+VIEW_TREE   ?= 0
+VIEW_SPEF   ?=
 
-tile-views:
-	mkdir -p $(TILE_VIEWS)
+# views LEVEL_CONFIG DATABASE FOLDER WORK EXTRA
+define views
+	mkdir -p $(3)
 	for view in "slow WC" "typ TC" "fast BC"; do \
 	  set -- $$view; \
-	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/vep_tile/config.mk \
-	    WORK_HOME=$(abspath $(BUILD))/tile_views_work FLOW_VARIANT=base NUM_CORES=2 \
-	    CORNERS= CORNER=$$2 run RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl \
-	    STAGE_ODB=$(TILE_PLACED) VIEWS_DIR=$(TILE_VIEWS) VIEW_NAME=$$1 \
-	    FUNC_SDC_FILE=$(CURDIR)/flow/sdc/vep_tile_func.sdc RUN_LOG_NAME_STEM=views_$$1 || exit 1; \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
+	    WORK_HOME=$(4) FLOW_VARIANT=base NUM_CORES=2 \
+	    CORNERS= CORNER=$$2 TILE_VIEW_CORNER=$$1 run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl \
+	    STAGE_ODB=$(2) VIEWS_DIR=$(3) VIEW_NAME=$$1 RUN_LOG_NAME_STEM=views_$$1 \
+	    CLOCK_TREE_BUILT=$(VIEW_TREE) SPEF_FILE=$(VIEW_SPEF) $(5) || exit 1; \
 	done
+endef
+
+tile-views:
+	$(call views,$(CURDIR)/flow/vep_tile/config.mk,$(TILE_PLACED),$(TILE_VIEWS),$(abspath $(BUILD))/tile_views_work,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/vep_tile_func.sdc)
+
+# =============================================================================
+# Hand-off: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+# =============================================================================
+
+HANDOFF     ?= $(abspath $(BUILD))/handoff
+TILE_FINAL   = $(abspath $(BUILD))/flow_tile/results/asap7/vep_tile/base
+TOP_FINAL    = $(abspath $(BUILD))/flow_top/results/asap7/gunma_vep/base
+FINAL_FILES  = 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.odb
+
+.PHONY: handoff tile-handoff top-handoff signoff
+
+tile-handoff:
+	$(MAKE) -f flow/vep_tile/tile.mk tile-final
+	$(call views,$(CURDIR)/flow/vep_tile/config.mk,$(TILE_FINAL)/6_final.odb,$(HANDOFF)/vep_tile,$(abspath $(BUILD))/views_work_tile,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/vep_tile_func.sdc CLOCK_TREE_BUILT=1 SPEF_FILE=$(TILE_FINAL)/6_final.spef)
+	cd $(TILE_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/vep_tile/
+
+top-handoff: tile-handoff
+	$(MAKE) -f flow/gunma_vep/top.mk top-final TILE_VIEWS=$(HANDOFF)/vep_tile
+	$(call views,$(CURDIR)/flow/gunma_vep/config.mk,$(TOP_FINAL)/6_final.odb,$(HANDOFF)/gunma_vep,$(abspath $(BUILD))/views_work_top,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/gunma_vep_func.sdc TILE_VIEWS=$(HANDOFF)/vep_tile CLOCK_TREE_BUILT=1 SPEF_FILE=$(TOP_FINAL)/6_final.spef)
+	cd $(TOP_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/gunma_vep/
+
+handoff: top-handoff
+
+# Every level rebuilt to GDS, then the sign-off command and the project's
+# own checks on the final databases
+signoff: handoff
+	scripts/signoff.sh $(HANDOFF)
 
 # =============================================================================
 # Continuous integration

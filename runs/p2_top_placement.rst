@@ -10,7 +10,7 @@ P2: top placement with the real tile
 =====
 
 P2 placed the top with the tile's own views (LEF and one timing view per
-corner, written from the tile's global placement by ``scripts/tile_views.tcl``)
+corner, written from the tile's global placement by ``scripts/views.tcl``)
 on an outline derived from the committed tile of 93.312 x 97.2 um:
 
 ::

@@ -23,6 +23,7 @@ KEEPOUT_UM = 40.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 ORIGIN_GRID_UM = (0.432, 2.16)
 PIN_FACE_DEPTH_UM = 4.0
+SLVT_MAX_PCT = 28.0
 
 PROJECT = Path(__file__).resolve().parent.parent
 failures = []
@@ -394,6 +395,18 @@ def utilization(block, level):
     return 100.0 * cell_area / core_area
 
 
+def check_slvt(block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock()
+             and not inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL"))]
+    slvt = sum(1 for name in cells if name.endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    if share > SLVT_MAX_PCT:
+        fail(f"SLVT: {share:.1f}% of {len(cells)} cells, at most {SLVT_MAX_PCT}%")
+    else:
+        passed(f"SLVT: {share:.1f}% of {len(cells)} cells, at most {SLVT_MAX_PCT}%")
+
+
 # =============================================================================
 # Tile level
 # =============================================================================
@@ -491,6 +504,7 @@ def main():
         check_top(block, flow, um)
     else:
         check_tile(block, flow, um)
+    check_slvt(block)
     print(f"check_floorplan: {len(failures)} failed", flush=True)
     os._exit(1 if failures else 0)
 

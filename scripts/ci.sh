@@ -15,13 +15,13 @@ python3 -m unittest model/test_vep_model.py
 python3 model/vep_cases.py >"$out/cases.log"
 git diff --exit-code --stat -- tests/cases
 
-# Function of each level: lock, design, bench and mutants
+# Function of each level: lock, design, bench, coverage and mutants
 top_function() {
-    signoff run signoff/gunma_vep.toml --only lock,design,bench,mutants --out "$out/top_function"
+    signoff run signoff/gunma_vep.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 }
 
 tile_function() {
-    signoff run signoff/vep_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+    signoff run signoff/vep_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
 }
 
 # Tile flow through global placement, its checks, its views, then the top's
@@ -39,13 +39,29 @@ flow_lane() {
         exit 1
     fi
 
+    # Scan shift and four-state reset simulations of the stitched tile, each
+    # seen to fail on a broken copy
+    checks="$out/tile_checks"
+    python3 scripts/scan_shift_sim.py tile "$placed" --work "$checks/scan" --jobs 2
+    python3 scripts/reset_sim.py tile "$placed" --work "$checks/reset"
+    python3 tests/cases/scan_break.py link "$checks/scan/vep_tile.v" "$checks/scan_link.v"
+    if python3 scripts/scan_shift_sim.py tile "$checks/scan_link.v" --work "$checks/scan_link"; then
+        echo "scan_shift_sim passed a broken chain"
+        exit 1
+    fi
+    python3 tests/cases/reset_break.py "$checks/reset/vep_tile.v" "$checks/reset_cut.v" 'control/phase[0]' reset_n
+    if python3 scripts/reset_sim.py tile "$checks/reset_cut.v" --work "$checks/reset_cut"; then
+        echo "reset_sim passed a cut reset"
+        exit 1
+    fi
+
     views="$root/$out/tile_views"
     mkdir -p "$views"
     for view in "slow WC" "typ TC" "fast BC"; do
         set -- $view
         make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/vep_tile/config.mk" \
             WORK_HOME="$root/$out/tile_views_work" FLOW_VARIANT=base NUM_CORES=2 \
-            CORNERS= CORNER="$2" run RUN_SCRIPT="$root/scripts/tile_views.tcl" \
+            CORNERS= CORNER="$2" run RUN_SCRIPT="$root/scripts/views.tcl" \
             STAGE_ODB="$placed" VIEWS_DIR="$views" VIEW_NAME="$1" \
             FUNC_SDC_FILE="$root/flow/sdc/vep_tile_func.sdc" RUN_LOG_NAME_STEM="views_$1"
     done

@@ -9,7 +9,7 @@ design  = "designs/gunma_vep.json"
 # Flow results of both levels; -D points them elsewhere
 [vars]
 top  = "build/flow_top/results/asap7/gunma_vep/base"
-tile = "build/flow_tile/results/asap7/vep_tile/base"
+tile = "build/handoff/vep_tile"
 
 [files]
 synth = "$top/1_2_yosys.v"

@@ -4,7 +4,8 @@
 # =============================================================================
 
 # Run through ORFS's run target: STAGE_ODB names a database in RESULTS_DIR,
-# FUNC_SDC_FILE the SDC and CLOCK_TREE_BUILT = 1 a stage after the tree.
+# FUNC_SDC_FILE the SDC, CLOCK_TREE_BUILT = 1 a stage after the tree and
+# STAGE_SPEF the parasitics of a routed stage.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,8 +13,19 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
 
 set ::clock_tree_built [expr {[env_var_exists_and_non_empty CLOCK_TREE_BUILT] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(FUNC_SDC_FILE)
+# A routed stage is read with its extracted SPEF at each corner, since one
+# annotation for both corners leaves the fast corner's hold a few ps off.
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[env_var_exists_and_non_empty STAGE_SPEF]} {
+  foreach scene {slow fast} {
+    read_spef -corner $scene $::env(STAGE_SPEF)
+  }
+} elseif {[env_var_exists_and_non_empty STAGE_GLOBAL_ROUTE] && $::env(STAGE_GLOBAL_ROUTE)} {
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # =============================================================================
 # Cells
@@ -80,7 +92,8 @@ puts [format "%-28s %.1f ps" "hold WNS at fast" [sta::time_sta_ui $hold_wns]]
 puts [format "%-28s %.1f ps" "hold TNS at fast" [sta::time_sta_ui $hold_tns]]
 
 # Port registers against the mean arrival of all registers, once the tree is
-# built. The latencies come from the sign-off SDC helper that the SDC sources.
+# built. The latencies come from the sign-off SDC helper that the SDC sources,
+# and leave out hardened blocks and SRAMs, as the port budgets do.
 if {$::clock_tree_built} {
   set port_registers {}
   set link_inputs {}
@@ -98,7 +111,7 @@ if {$::clock_tree_built} {
     }
   }
   set port_registers [lsort -unique $port_registers]
-  dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     foreach scene {slow fast} {
       set all {}
       set ports {}

@@ -15,14 +15,16 @@ export DESIGN_NICKNAME = gunma_vep
 # Hardened tile and row-staging SRAM
 # =============================================================================
 
-# The tile's views come from its own flow; another folder can be given on
-# make's command line.
-TILE_VIEWS ?= $(PROJECT)/build/flow_tile/results/asap7/vep_tile/base
+# The tile's views come from its hand-off; another folder can be given on
+# make's command line. A session with one corner loaded names that corner's
+# tile view in TILE_VIEW_CORNER.
+TILE_VIEWS       ?= $(PROJECT)/build/handoff/vep_tile
+TILE_VIEW_CORNER ?= slow
 SRAM_LEF    = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/vep_tile.lef
-export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_slow.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_$(TILE_VIEW_CORNER).lib
 export ADDITIONAL_GDS  = $(TILE_VIEWS)/6_final.gds
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_fast.lib
@@ -55,18 +57,19 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # Floorplan
 # =============================================================================
 
-# The outline holds 16 tiles of 93.312 x 97.2 um in a 4 x 4 array with 6.912
-# and 6.48 um channels, a 22.464 um west band (output SRAMs and collection),
-# a 45.36 um south band (input SRAMs, distribution and control), a 4.32 um
-# east strip for the tie cells of the array's east edge and a 45.36 um north
-# strip, which keeps the keep-out 5.36 um clear of the top tile row.
-export DIE_AREA  = 0 0 421.632 498.96
-export CORE_AREA = 0.864 1.08 420.768 497.88
+# The outline holds 16 tiles of 100.656 x 99.36 um in a 4 x 4 array with
+# 6.912 and 6.48 um channels, a 22.464 um west band (output SRAMs and
+# collection), a 45.36 um south band (input SRAMs, distribution and control),
+# a 4.32 um east strip for the tie cells of the array's east edge and a
+# 45.36 um north strip, which keeps the keep-out 5.36 um clear of the top tile
+# row.
+export DIE_AREA  = 0 0 451.008 507.6
+export CORE_AREA = 0.864 1.08 450.144 506.52
 
 export TILE_ORIGIN    = 22.464 45.36
 export TILE_CHANNEL_X = 6.912
 export TILE_CHANNEL_Y = 6.48
-export KEEPOUT_AREA   = 381.632 458.96 421.632 498.96
+export KEEPOUT_AREA   = 411.008 467.6 451.008 507.6
 
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS     = $(TOP_FLOW)/io.tcl
@@ -105,10 +108,11 @@ export POST_GLOBAL_PLACE_TCL         =
 # Clock tree and routing
 # =============================================================================
 
-# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead
-# of the registers beside them. The clock-tree stage must take the SRAMs'
-# clock pins off the clock net before the tree and join them to the register
-# tree after it, in its PRE_CTS_TCL and POST_CTS_TCL hooks.
+# The tree builder clocks the registers, the clock gates and the SRAMs. The
+# tiles get their own tree after it, which reaches their clock pins earlier
+# than the top's registers by the tile's insertion delay.
+export PRE_CTS_TCL  = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # Signals on M1 to M7; M8 and M9 carry the power mesh only.
 export MIN_ROUTING_LAYER = M2

@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include $(PROJECT)/flow/common/cells.mk
 
 TOP_BUILD    ?= $(PROJECT)/build/flow_top
-TILE_VIEWS   ?= $(PROJECT)/build/flow_tile/results/asap7/vep_tile/base
+TILE_VIEWS   ?= $(PROJECT)/build/handoff/vep_tile
 FLOW_VARIANT ?= base
 NUM_CORES    ?= 4
 TOP_RESULTS   = $(TOP_BUILD)/results/asap7/gunma_vep/$(FLOW_VARIANT)
@@ -21,7 +21,8 @@ ORFS = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-place top-report-global-place top-report-place
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final
+.PHONY: top-report-global-place top-report-place top-report-cts top-report-global-route top-report-final
 .PHONY: top-early top-check top-check-bad top-image top-clean
 
 # Synthesis runs alone first, because its cell list differs from the rest.
@@ -36,6 +37,18 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
 
+top-cts: top-place
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
+
+top-global-route: top-cts
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" grt
+
+top-route: top-global-route
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
+
+top-final: top-route
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+
 # Stage figures: timing at SS and FF, cells, SLVT share
 STAGE_REPORT = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/stage_report.tcl
 
@@ -44,6 +57,15 @@ top-report-global-place:
 
 top-report-place:
 	$(STAGE_REPORT) STAGE_ODB=3_place.odb RUN_LOG_NAME_STEM=report_3_place
+
+top-report-cts:
+	$(STAGE_REPORT) STAGE_ODB=4_cts.odb RUN_LOG_NAME_STEM=report_4_cts CLOCK_TREE_BUILT=1
+
+top-report-global-route:
+	$(STAGE_REPORT) STAGE_ODB=5_1_grt.odb RUN_LOG_NAME_STEM=report_5_1_grt CLOCK_TREE_BUILT=1 STAGE_GLOBAL_ROUTE=1
+
+top-report-final:
+	$(STAGE_REPORT) STAGE_ODB=6_final.odb RUN_LOG_NAME_STEM=report_6_final CLOCK_TREE_BUILT=1 STAGE_SPEF=$(TOP_RESULTS)/6_final.spef
 
 top-early: top-synth
 	cd $(PROJECT) && signoff run signoff/gunma_vep.toml --early $(TOP_BUILD)/synth.v --out build/signoff_early_top

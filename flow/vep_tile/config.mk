@@ -14,7 +14,22 @@ include $(PROJECT_ROOT)/flow/common/asap7.mk
 
 export DESIGN_NAME     = vep_tile
 export DESIGN_NICKNAME = vep_tile
-export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/vep_*.sv))
+export VERILOG_FILES  ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
+                           vep_clock_gate.sv \
+                           vep_phase_ring.sv \
+                           vep_requant.sv \
+                           vep_multiplier.sv \
+                           vep_lane.sv \
+                           vep_coefficient.sv \
+                           vep_diff.sv \
+                           vep_velocity.sv \
+                           vep_stress.sv \
+                           vep_lane_schedule.sv \
+                           vep_zwindow.sv \
+                           vep_halo.sv \
+                           vep_tile_slice.sv \
+                           vep_tile_control.sv \
+                           vep_tile.sv)
 export SDC_FILE        = $(PROJECT_ROOT)/flow/sdc/vep_tile_func.sdc
 export FUNC_SDC_FILE   = $(PROJECT_ROOT)/flow/sdc/vep_tile_func.sdc
 
@@ -22,13 +37,13 @@ export FUNC_SDC_FILE   = $(PROJECT_ROOT)/flow/sdc/vep_tile_func.sdc
 # Floorplan
 # =============================================================================
 
-# Die and core in um for 57% placed utilization, as outline.py gives them
-# from a placement of the current RTL.
+# Die and core in um for 57% utilization with scan, the clock tree and every
+# repair in, as outline.py gives them from a global route of the current RTL.
 # The die is a whole number of 0.432 um by 2.16 um origin steps, and the core
 # is inset by 1.08 um (20 sites, 4 rows), so rows, sites and M4 and M5 tracks
 # of every placed tile coincide with the top's.
-export DIE_AREA  = 0    0    93.312 97.200
-export CORE_AREA = 1.08 1.08 92.232 96.120
+export DIE_AREA  = 0    0    100.656 99.360
+export CORE_AREA = 1.08 1.08 99.576  98.280
 
 export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
 

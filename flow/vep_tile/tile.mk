@@ -29,7 +29,8 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route
-.PHONY: tile-report-global-place tile-report-place tile-report-cts
+.PHONY: tile-route tile-final
+.PHONY: tile-report-global-place tile-report-place tile-report-cts tile-report-global-route tile-report-final
 .PHONY: tile-check tile-outline tile-picture tile-early
 
 # =============================================================================
@@ -56,6 +57,12 @@ tile-cts: tile-place
 tile-global-route: tile-cts
 	$(ORFS) grt
 
+tile-route: tile-global-route
+	$(ORFS) route
+
+tile-final: tile-route
+	$(ORFS) finish
+
 # =============================================================================
 # Reports
 # =============================================================================
@@ -68,6 +75,12 @@ tile-report-place:
 
 tile-report-cts:
 	$(STAGE_REPORT) STAGE_ODB=4_cts.odb RUN_LOG_NAME_STEM=report_4_cts CLOCK_TREE_BUILT=1
+
+tile-report-global-route:
+	$(STAGE_REPORT) STAGE_ODB=5_1_grt.odb RUN_LOG_NAME_STEM=report_5_1_grt CLOCK_TREE_BUILT=1 STAGE_GLOBAL_ROUTE=1
+
+tile-report-final:
+	$(STAGE_REPORT) STAGE_ODB=6_final.odb RUN_LOG_NAME_STEM=report_6_final CLOCK_TREE_BUILT=1 STAGE_SPEF=$(TILE_RESULTS)/6_final.spef
 
 # One mode's checks of one database: CHECK_ODB=3_3_place_gp.odb CHECK_SDC=path
 CHECK_LOG = check_$(basename $(CHECK_ODB))_$(basename $(notdir $(CHECK_SDC)))
