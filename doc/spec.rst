@@ -410,13 +410,15 @@ of the neighbour (east to west, north to south).
 4.3 Slot and pipeline
 ---------------------
 
-Every tile and the top run one free-running slot phase counter (0 to 7),
-aligned by the reset (section 7). A slot is the 8 cycles from phase 0 to
-phase 7. The top grants or holds each slot. In a held slot every pipeline
-register of the tiles, of the slices and of the top's distribution and
-collection logic keeps its value: they sit behind clock gates whose enable is
-the slot's grant. The chains, the phase counters and the configuration
-registers run in every cycle.
+Every tile runs a free-running slot phase counter (0 to 7). The top's
+sequencer, distribution and collection each run their own copies, so that
+every phase select is driven from beside its logic. All of them are aligned
+by the reset (section 7). A slot is the 8 cycles from phase 0 to phase 7. The
+top grants or holds each slot. In a held slot every pipeline register of the
+tiles, of the slices and of the top's distribution and collection logic keeps
+its value: they sit behind clock gates whose enable is the slot's grant. The
+chains, the phase counters and the configuration registers run in every
+cycle.
 
 All pipeline timing below counts granted cycles only. Slot s is the s-th
 granted slot and cycle 8s + p is its phase p.
@@ -722,11 +724,18 @@ Memory     5       memory variables of cell 2b at bits 143:0, of 2b+1 at 287:144
 Unused bits are written as zero and never read. The four tile rows deliver
 the same half of four different beats in one cycle, so a staging buffer
 serializes the writes, one per macro per cycle and eight per slot. The last
-word of a row is written in phase 3 of the granted slot after its result
-slot, so that slot must be granted for the row to count as written. A row result is written only for a lead row whose
-``row_valid`` was set, and the top records whether it is its strip's last row.
+word of a row is written in phase 4 of the granted slot after its result
+slot, so that slot must be granted for the row to count as written. A row
+result is written only for a lead row whose ``row_valid`` was set, and the
+top records whether it is its strip's last row.
+
 ``vep_stream_out`` reads complete rows in beat order and drives ``m_axis_*``,
-with ``m_axis_tlast`` on the last beat of a strip's last row.
+with ``m_axis_tlast`` on the last beat of a strip's last row. A beat waits in
+the SRAMs' read data, in a skid register or in the output register. A read is
+issued only while these three places hold at most two beats, so the read
+enable comes from registers and ``m_axis_tready`` reaches only the skid and
+output registers at the port. While ``m_axis_tready`` is high and complete
+rows are waiting, one beat leaves in every cycle.
 
 5.6 Top ports
 -------------
@@ -882,8 +891,30 @@ flops on the two sides of any link see at most
 
 of skew. The top's tree reaches the tile clock pins earlier than its own
 registers by the tile's insertion delay, so every register of the cluster
-sees one arrival and the top's port registers stay near the mean. The SRAM
-clock pins hang on the register tree.
+sees one arrival and the top's port registers stay near the mean.
+
+The top's registers, clock gates and SRAMs are clocked by the tree builder.
+The SRAMs stay on its tree, where they arrive with the registers beside them.
+The tiles have a tree of their own, built after the register tree:
+
+=====================  ==========================================================
+Level                  Placement and load
+=====================  ==========================================================
+Driver                 Beside the clock port, on the port's net
+Root                   Middle crossing of the array
+Quadrant (4)           Middle crossing of each 2 x 2 group of tiles
+Leaf (16)              Crossing at the tile's south-west corner, 10 um from its pin
+=====================  ==========================================================
+
+The root lies Px + Py from every quadrant buffer, where Px and Py are the tile
+pitches, and each quadrant buffer lies 0, Px, Py or Px + Py from its four
+leaves. Repeaters break the long branches. The difference is then trimmed by
+delay cells ahead of the early leaves until the 16 tile pins lie within 18 ps
+of each other at SS. Last, the tile tree and the register tree are aligned:
+delay is added ahead of whichever tree is early until the mean tile pin leads
+the mean of the top's registers by the tile's insertion delay, within 10 ps.
+The insertion delay is the mean of the earliest and latest internal clock
+paths of the tile's slow view.
 
 11 Timing budgets
 =================
@@ -934,8 +965,8 @@ of 350 ps.
 
 The rule for the tile count takes whichever of 12 and 16 brings the cluster
 nearer 370,000 cells, which is 16 only while a tile has fewer than about
-25,400 cells. The tile synthesizes to 35,023 cells and the top's own logic to
-18,832, so the rule gives 12 tiles (about 439,000 cells against 579,000 for
+25,400 cells. The tile synthesizes to 35,021 cells and the top's own logic to
+18,121, so the rule gives 12 tiles (about 438,000 cells against 579,000 for
 16). ``TILE_COUNT`` is kept at 16, because the throughput target of 16 cells
 per 8 cycles needs 16 tiles, and 12 tiles give 12. The counts are recorded in
 the run table of the block.

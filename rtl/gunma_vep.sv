@@ -34,7 +34,6 @@ module gunma_vep #(
   logic         tile_reset_n;
   logic         control_reset_n;
   logic         control_reset_n_next;
-  logic [2:0]   phase;
   logic         go_current;
   logic         go_next;
   logic         slot_enable;
@@ -76,7 +75,6 @@ module gunma_vep #(
     .tile_reset_n         (tile_reset_n),
     .control_reset_n      (control_reset_n),
     .control_reset_n_next (control_reset_n_next),
-    .phase                (phase),
     .go_current           (go_current),
     .go_next              (go_next),
     .slot_enable          (slot_enable),
@@ -189,7 +187,6 @@ module gunma_vep #(
     .clk             (clk),
     .control_reset_n (control_reset_n),
     .scan_en         (scan_en),
-    .phase           (phase),
     .go_current      (go_current),
     .go_next         (go_next),
     .slot_enable     (slot_enable),
@@ -207,7 +204,6 @@ module gunma_vep #(
     .clk              (clk),
     .control_reset_n  (control_reset_n),
     .scan_en          (scan_en),
-    .phase            (phase),
     .go_current       (go_current),
     .slot_enable      (slot_enable),
     .result_row       (history[80 +: 10]),

@@ -10,8 +10,7 @@ module vep_collect #(
   input  logic         control_reset_n,
   input  logic         scan_en,
 
-  // slot timing and the history entry at lag 8
-  input  logic [2:0]   phase,
+  // slot grant and the history entry at lag 8
   input  logic         go_current,
   input  logic         slot_enable,
   input  logic [9:0]   result_row,
@@ -37,6 +36,24 @@ module vep_collect #(
   // Phase in which cell 0, half 0 of a row result is on the west port of
   // tile (j, 0). Cell x, half h follows 2x + h cycles later.
   localparam logic [2:0] RESULT_PHASE = 3'd1;
+  localparam logic [2:0] FIRST_CHUNK  = 3'd0 - RESULT_PHASE - 3'd1;
+
+  // ==========================================================================
+  // Slot phase
+  // ==========================================================================
+
+  // The unit counts the phase itself, and every macro and staging group
+  // below keeps its own step count. A single counter would drive the
+  // selects of all 576 write data bits along the output SRAM column.
+  logic [2:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      phase <= 3'd0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
 
   // ==========================================================================
   // Capture
@@ -62,10 +79,8 @@ module vep_collect #(
   // RESULT_PHASE. Each half of the slot brings one beat from every tile row,
   // so the staging repeats every four chunks.
   logic [2:0] chunk;
-  logic [1:0] step;
 
   assign chunk = phase - RESULT_PHASE - 3'd1;
-  assign step  = chunk[1:0];
 
   // ==========================================================================
   // Rows under collection
@@ -123,6 +138,23 @@ module vep_collect #(
   // The staging registers below hold 660, because each piece keeps its bit
   // position in the word.
 
+  // step counts of the staging groups
+  logic [1:0] late_step;
+  logic [1:0] field_step;
+  logic [1:0] memory_step;
+
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      late_step   <= FIRST_CHUNK[1:0];
+      field_step  <= FIRST_CHUNK[1:0];
+      memory_step <= FIRST_CHUNK[1:0];
+    end else begin
+      late_step   <= late_step + 2'd1;
+      field_step  <= field_step + 2'd1;
+      memory_step <= memory_step + 2'd1;
+    end
+  end
+
   // macros 0, 4 and 5: even cell of tile row 2 or 3, and memory bits 11:0
   // of tile row 0 or 1
   logic [115:0] even_late;
@@ -133,11 +165,11 @@ module vep_collect #(
   logic [131:8] odd_late;
 
   always_ff @(posedge capture_clk) begin
-    even_late   <= captured[{1'b1, step[1]}][115:0];
-    odd_late    <= captured[{1'b1, !step[1]}][131:8];
-    even_memory <= captured[{1'b0, step[1]}][131:120];
-    if (!step[0]) begin
-      even_late_memory <= captured[{1'b1, step[1]}][131:120];
+    even_late   <= captured[{1'b1, late_step[1]}][115:0];
+    odd_late    <= captured[{1'b1, !late_step[1]}][131:8];
+    even_memory <= captured[{1'b0, late_step[1]}][131:120];
+    if (!late_step[0]) begin
+      even_late_memory <= captured[{1'b1, late_step[1]}][131:120];
     end
   end
 
@@ -149,12 +181,12 @@ module vep_collect #(
   logic [63:0] field_word;
 
   always_ff @(posedge capture_clk) begin
-    if (step == 2'd0) begin
+    if (field_step == 2'd0) begin
       field_upper_0 <= captured[0][119:64];
       field_upper_1 <= captured[2][119:64];
       field_lower_0 <= captured[1][7:0];
       field_lower_1 <= captured[3][7:0];
-    end else if (step == 2'd2) begin
+    end else if (field_step == 2'd2) begin
       field_upper_1 <= captured[3][119:64];
       field_lower_0 <= captured[0][7:0];
       field_word    <= {captured[2][7:0], field_upper_1};
@@ -175,7 +207,7 @@ module vep_collect #(
   logic [35:0] memory_middle_2;
 
   always_ff @(posedge capture_clk) begin
-    case (step)
+    case (memory_step)
       2'd0: begin
         memory_bottom_1 <= captured[1][131:120];
         memory_bottom_3 <= captured[3][131:120];
@@ -199,56 +231,53 @@ module vep_collect #(
     endcase
   end
 
-  // words of this step
-  logic [63:0] word [9];
+  // words of every step, one per macro
+  logic [63:0] words [4][9];
 
   always_comb begin
-    case (step)
-      2'd0: begin
-        word[0] = captured[0][63:0];
-        word[1] = {field_lower_1, field_upper_1};
-        word[2] = captured[1][71:8];
-        word[3] = {16'd0, captured[1][119:72]};
-        word[4] = {even_late[51:0], even_late_memory};
-        word[5] = even_late[115:52];
-        word[6] = {memory_middle_1, memory_bottom_3, memory_top_1};
-        word[7] = odd_late[99:36];
-        word[8] = {32'd0, odd_late[131:100]};
-      end
-      2'd1: begin
-        word[0] = even_late[63:0];
-        word[1] = field_word;
-        word[2] = odd_late[71:8];
-        word[3] = {16'd0, odd_late[119:72]};
-        word[4] = {captured[0][51:0], even_memory};
-        word[5] = captured[0][115:52];
-        word[6] = {memory_middle_0, memory_bottom_0, memory_top_0};
-        word[7] = captured[1][99:36];
-        word[8] = {32'd0, captured[1][131:100]};
-      end
-      2'd2: begin
-        word[0] = captured[1][63:0];
-        word[1] = {field_lower_0, captured[1][119:64]};
-        word[2] = captured[0][71:8];
-        word[3] = {16'd0, captured[0][119:72]};
-        word[4] = {even_late[51:0], even_late_memory};
-        word[5] = even_late[115:52];
-        word[6] = {memory_middle_2, memory_bottom_2, memory_top_2};
-        word[7] = odd_late[99:36];
-        word[8] = {32'd0, odd_late[131:100]};
-      end
-      default: begin
-        word[0] = even_late[63:0];
-        word[1] = {field_lower_0, field_upper_0};
-        word[2] = odd_late[71:8];
-        word[3] = {16'd0, odd_late[119:72]};
-        word[4] = {captured[1][51:0], even_memory};
-        word[5] = captured[1][115:52];
-        word[6] = {memory_middle_0, memory_bottom_1, captured[1][131:116]};
-        word[7] = captured[0][99:36];
-        word[8] = {32'd0, captured[0][131:100]};
-      end
-    endcase
+    // step 0
+    words[0][0] = captured[0][63:0];
+    words[0][1] = {field_lower_1, field_upper_1};
+    words[0][2] = captured[1][71:8];
+    words[0][3] = {16'd0, captured[1][119:72]};
+    words[0][4] = {even_late[51:0], even_late_memory};
+    words[0][5] = even_late[115:52];
+    words[0][6] = {memory_middle_1, memory_bottom_3, memory_top_1};
+    words[0][7] = odd_late[99:36];
+    words[0][8] = {32'd0, odd_late[131:100]};
+
+    // step 1
+    words[1][0] = even_late[63:0];
+    words[1][1] = field_word;
+    words[1][2] = odd_late[71:8];
+    words[1][3] = {16'd0, odd_late[119:72]};
+    words[1][4] = {captured[0][51:0], even_memory};
+    words[1][5] = captured[0][115:52];
+    words[1][6] = {memory_middle_0, memory_bottom_0, memory_top_0};
+    words[1][7] = captured[1][99:36];
+    words[1][8] = {32'd0, captured[1][131:100]};
+
+    // step 2
+    words[2][0] = captured[1][63:0];
+    words[2][1] = {field_lower_0, captured[1][119:64]};
+    words[2][2] = captured[0][71:8];
+    words[2][3] = {16'd0, captured[0][119:72]};
+    words[2][4] = {even_late[51:0], even_late_memory};
+    words[2][5] = even_late[115:52];
+    words[2][6] = {memory_middle_2, memory_bottom_2, memory_top_2};
+    words[2][7] = odd_late[99:36];
+    words[2][8] = {32'd0, odd_late[131:100]};
+
+    // step 3
+    words[3][0] = even_late[63:0];
+    words[3][1] = {field_lower_0, field_upper_0};
+    words[3][2] = odd_late[71:8];
+    words[3][3] = {16'd0, odd_late[119:72]};
+    words[3][4] = {captured[1][51:0], even_memory};
+    words[3][5] = captured[1][115:52];
+    words[3][6] = {memory_middle_0, memory_bottom_1, captured[1][131:116]};
+    words[3][7] = captured[0][99:36];
+    words[3][8] = {32'd0, captured[0][131:100]};
   end
 
   // ==========================================================================
@@ -271,6 +300,8 @@ module vep_collect #(
 
   // Tile row j, slot half h delivers beat 2j + (h ^ j[0]).
   for (genvar macro = 0; macro < 9; macro++) begin : macro_write
+    logic [3:0] step_at;
+    logic       slot_half;
     logic [2:0] entry;
     logic [1:0] row;
     logic       half;
@@ -278,20 +309,48 @@ module vep_collect #(
     logic       valid;
     logic [3:0] slot;
 
-    assign entry    = SCHEDULE[12*macro + 3*step +: 3];
+    // one-hot step and chunk[2] of this macro's copy
+    always_ff @(posedge clk) begin
+      if (!control_reset_n) begin
+        step_at   <= 4'd1 << FIRST_CHUNK[1:0];
+        slot_half <= FIRST_CHUNK[2];
+      end else begin
+        step_at   <= {step_at[2:0], step_at[3]};
+        slot_half <= slot_half ^ step_at[3];
+      end
+    end
+
+    assign entry = ({3{step_at[0]}} & SCHEDULE[12*macro +: 3])
+                 | ({3{step_at[1]}} & SCHEDULE[12*macro + 3 +: 3])
+                 | ({3{step_at[2]}} & SCHEDULE[12*macro + 6 +: 3])
+                 | ({3{step_at[3]}} & SCHEDULE[12*macro + 9 +: 3]);
+
     assign row      = entry[1:0];
-    assign half     = chunk[2] ^ entry[2];
-    assign previous = entry[2] & !chunk[2];
+    assign half     = slot_half ^ entry[2];
+    assign previous = entry[2] & !slot_half;
     assign valid    = previous ? previous_valid : row_valid;
     assign slot     = previous ? previous_slot : row_slot;
 
     assign write_enable[macro]         = go_current & valid & (int'(row) < TILE_ROWS);
     assign write_address[7*macro +: 7] = {slot, row, half ^ row[0]};
-    assign write_data[64*macro +: 64]  = word[macro];
+    assign write_data[64*macro +: 64]  = ({64{step_at[0]}} & words[0][macro])
+                                       | ({64{step_at[1]}} & words[1][macro])
+                                       | ({64{step_at[2]}} & words[2][macro])
+                                       | ({64{step_at[3]}} & words[3][macro]);
   end
 
-  // row complete after the last word of macro 6
-  assign row_written      = go_current & previous_valid & (chunk == 3'd2);
+  // A row is complete after the last word of macro 6, in chunk 2. The flag
+  // is registered in chunk 1, when the grant and the previous row are
+  // already fixed for the slot, because it reaches the configuration sets
+  // and s_axis_tready.
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      row_written <= 1'b0;
+    end else begin
+      row_written <= go_current & previous_valid & (chunk == 3'd1);
+    end
+  end
+
   assign row_written_slot = previous_slot;
   assign row_written_last = previous_last;
   assign strip_done       = row_written & previous_last;

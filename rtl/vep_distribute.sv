@@ -10,8 +10,7 @@ module vep_distribute #(
   input  logic         control_reset_n,
   input  logic         scan_en,
 
-  // slot timing and row history {valid, slot, last_beat, set, last}
-  input  logic [2:0]   phase,
+  // slot grants and row history {valid, slot, last_beat, set, last}
   input  logic         go_current,
   input  logic         go_next,
   input  logic         slot_enable,
@@ -41,6 +40,22 @@ module vep_distribute #(
     row = tile_row_of(position);
     return {row, position[0] ^ row[0]};
   endfunction
+
+  // ==========================================================================
+  // Slot phase
+  // ==========================================================================
+
+  // The read control and every column slice count the phase themselves, so
+  // that no phase register drives selects across the die.
+  logic [2:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (!control_reset_n) begin
+      phase <= 3'd0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
 
   // ==========================================================================
   // Read control
@@ -218,26 +233,54 @@ module vep_distribute #(
   // even ones, columns 2 and 3 the other way round.
   for (genvar x = 0; x < 4; x++) begin : column
     logic         slice_clk;
+    logic [2:0]   slice_phase;
+    logic [2:0]   phase_next;
+    logic         use_first_next;
+    logic [2:0]   position_next;
+    logic [1:0]   row_next;
+    logic         even_next;
     logic         use_first;
-    logic [2:0]   position;
     logic [1:0]   row;
-    logic         even_cell;
+    logic         in_row;
+    logic         take_first_even;
+    logic         take_first_odd;
+    logic         take_second_even;
+    logic         take_second_odd;
     logic         carries;
     logic [179:0] half_data;
 
-    assign use_first = phase[0] ^ (x / 2 == 1);
-    assign position  = use_first ? phase - 3'd1 : phase - 3'd2;
-    assign row       = tile_row_of(position);
-    assign even_cell = (x % 2 == 0) ^ row[0];
-    assign carries   = (4'(position) < 4'(BEATS)) & (use_first ? first_data_flags[2] : second_data_flags[2]);
+    // The selects are decoded a cycle ahead from the column's own phase
+    // count, so that the 180 slice muxes hang on flops.
+    assign phase_next     = control_reset_n ? slice_phase + 3'd1 : 3'd0;
+    assign use_first_next = phase_next[0] ^ (x / 2 == 1);
+    assign position_next  = use_first_next ? phase_next - 3'd1 : phase_next - 3'd2;
+    assign row_next       = tile_row_of(position_next);
+    assign even_next      = (x % 2 == 0) ^ row_next[0];
 
-    always_comb begin
-      if (use_first) begin
-        half_data = (even_cell ? first_even : first_odd) & first_mask;
+    always_ff @(posedge clk) begin
+      if (!control_reset_n) begin
+        slice_phase <= 3'd0;
       end else begin
-        half_data = (even_cell ? second_even : second_odd) & second_mask;
+        slice_phase <= slice_phase + 3'd1;
       end
     end
+
+    always_ff @(posedge clk) begin
+      use_first        <= use_first_next;
+      row              <= row_next;
+      in_row           <= 4'(position_next) < 4'(BEATS);
+      take_first_even  <= use_first_next & even_next;
+      take_first_odd   <= use_first_next & !even_next;
+      take_second_even <= !use_first_next & even_next;
+      take_second_odd  <= !use_first_next & !even_next;
+    end
+
+    assign carries = in_row & (use_first ? first_data_flags[2] : second_data_flags[2]);
+
+    assign half_data = ({180{take_first_even}} & first_mask & first_even)
+                     | ({180{take_first_odd}} & first_mask & first_odd)
+                     | ({180{take_second_even}} & second_mask & second_even)
+                     | ({180{take_second_odd}} & second_mask & second_odd);
 
     vep_clock_gate slice_gate (
       .clk         (clk),

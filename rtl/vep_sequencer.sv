@@ -13,7 +13,6 @@ module vep_sequencer (
   output logic        control_reset_n_next,
 
   // slot timing
-  output logic [2:0]  phase,
   output logic        go_current,
   output logic        go_next,
   output logic        slot_enable,
@@ -68,6 +67,8 @@ module vep_sequencer (
   // ==========================================================================
   // Slot phase
   // ==========================================================================
+
+  logic [2:0] phase;
 
   always_ff @(posedge clk) begin
     if (!control_reset_n) begin

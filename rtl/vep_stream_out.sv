@@ -48,8 +48,8 @@ module vep_stream_out #(
     end
   end
 
-  // A row read out is subtracted a cycle late, which keeps m_axis_tready
-  // out of the count. The count of rows left to read allows for it.
+  // A row read out leaves the count a cycle late, when the sequencer sees
+  // it free. The count of rows left to read allows for it.
   logic rows_available;
 
   always_ff @(posedge clk) begin
@@ -66,19 +66,23 @@ module vep_stream_out #(
   // Read pipeline
   // ==========================================================================
 
-  // Three stages move together: the macros' read data, the register behind
-  // them and the output register. m_axis_tready reaches all three in one
-  // cycle, so a beat moves on as soon as the stage ahead is free or leaving.
-  logic        macro_valid;
-  logic        macro_last;
-  logic        stage_valid;
-  logic        stage_last;
-  logic        output_advance;
-  logic        stage_advance;
+  // A beat waits in the macros' read data, in the skid register or in the
+  // output register, and leaves the macros as soon as a register is free. A
+  // read is issued only while the three places hold at most two beats, so
+  // the beat it replaces always moves on in the same cycle and
+  // m_axis_tready reaches only the registers at the port.
+  logic macro_valid;
+  logic macro_last;
+  logic skid_valid;
+  logic skid_last;
+  logic output_hold;
+  logic output_advance;
+  logic skid_load;
 
-  assign output_advance = !m_axis_tvalid | m_axis_tready;
-  assign stage_advance  = !stage_valid | output_advance;
-  assign read_enable    = rows_available & (!macro_valid | stage_advance);
+  assign output_hold    = m_axis_tvalid & !m_axis_tready;
+  assign output_advance = !output_hold;
+  assign skid_load      = macro_valid & (output_hold ^ skid_valid);
+  assign read_enable    = rows_available & !(macro_valid & skid_valid & m_axis_tvalid);
   assign row_read_done  = read_enable & (read_beat == 3'(BEATS - 1));
 
   // The sequencer also sees the freed row a cycle late.
@@ -115,18 +119,22 @@ module vep_stream_out #(
     if (!control_reset_n) begin
       macro_valid <= 1'b0;
       macro_last  <= 1'b0;
-      stage_valid <= 1'b0;
-      stage_last  <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_last   <= 1'b0;
     end else begin
       if (read_enable) begin
         macro_valid <= 1'b1;
         macro_last  <= last_flags[read_slot] & (read_beat == 3'(BEATS - 1));
-      end else if (stage_advance) begin
+      end else if (!(output_hold & skid_valid)) begin
         macro_valid <= 1'b0;
       end
-      if (stage_advance) begin
-        stage_valid <= macro_valid;
-        stage_last  <= macro_last;
+      if (output_hold) begin
+        skid_valid <= skid_valid | macro_valid;
+      end else begin
+        skid_valid <= skid_valid & macro_valid;
+      end
+      if (skid_load) begin
+        skid_last <= macro_last;
       end
     end
   end
@@ -138,8 +146,8 @@ module vep_stream_out #(
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
     end else if (output_advance) begin
-      m_axis_tvalid <= stage_valid;
-      m_axis_tlast  <= stage_valid & stage_last;
+      m_axis_tvalid <= skid_valid | macro_valid;
+      m_axis_tlast  <= skid_valid ? skid_last : macro_valid & macro_last;
     end
   end
 
@@ -147,16 +155,17 @@ module vep_stream_out #(
   // Data registers
   // ==========================================================================
 
-  logic         stage_clk;
+  logic         skid_clk;
   logic         output_clk;
-  logic [527:0] stage_data;
+  logic [527:0] macro_data;
+  logic [527:0] skid_data;
   logic [527:0] output_data;
 
-  vep_clock_gate stage_gate (
+  vep_clock_gate skid_gate (
     .clk         (clk),
-    .enable      (stage_advance),
+    .enable      (skid_load),
     .test_enable (scan_en),
-    .gated_clk   (stage_clk)
+    .gated_clk   (skid_clk)
   );
 
   vep_clock_gate output_gate (
@@ -172,13 +181,14 @@ module vep_stream_out #(
 
   assign read_fields = read_data[239:0];
   assign read_memory = read_data[543:256];
+  assign macro_data  = {read_memory[287:144], read_fields[239:120], read_memory[143:0], read_fields[119:0]};
 
-  always_ff @(posedge stage_clk) begin
-    stage_data <= {read_memory[287:144], read_fields[239:120], read_memory[143:0], read_fields[119:0]};
+  always_ff @(posedge skid_clk) begin
+    skid_data <= macro_data;
   end
 
   always_ff @(posedge output_clk) begin
-    output_data <= stage_data;
+    output_data <= skid_valid ? skid_data : macro_data;
   end
 
   assign m_axis_tdata = {496'd0, output_data};

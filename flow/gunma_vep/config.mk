@@ -117,3 +117,5 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Signals on M1 to M7; M8 and M9 carry the power mesh only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl

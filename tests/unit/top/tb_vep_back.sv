@@ -133,9 +133,10 @@ module tb_vep_back;
   // ==========================================================================
 
   // The bench plays the sequencer and the west ports of tile column 0:
-  // west_result of tile (j, 0) holds cell x, half h in phase 2x + h of a
-  // granted slot. In held slots the slices carry noise, which the frozen
-  // capture must never see.
+  // west_result of tile (j, 0) holds cell x, half h in phase 2x + h + 1 of a
+  // granted slot, and the last half in phase 0 of the next granted slot. In
+  // held slots the slices carry noise, which the frozen capture must never
+  // see.
   int   hold_percent = 0;
   int   valid_percent = 100;
   int   ready_percent = 100;
@@ -143,6 +144,7 @@ module tb_vep_back;
   int   rows_sent = 0;
   row_t current_row;
   row_t slice_row;
+  row_t last_slice_row;
   int   reserved_rows = 0;
   int   next_slot = 0;
   logic [531:0] noise;
@@ -151,9 +153,11 @@ module tb_vep_back;
     for (int row = 0; row < 4; row++) begin
       if (row >= TILE_ROWS) begin
         results[133*row +: 133] = 133'd0;
+      end else if (go_current && phase == 3'd0) begin
+        results[133*row +: 133] = {last_slice_row.valid, last_slice_row.cells[column_of(row, 3)][263:132]};
       end else if (go_current) begin
         results[133*row +: 133] = {slice_row.valid,
-                                   slice_row.cells[column_of(row, int'(phase) / 2)][132*int'(phase[0]) +: 132]};
+                                   slice_row.cells[column_of(row, (int'(phase) - 1) / 2)][132*int'(!phase[0]) +: 132]};
       end else begin
         results[133*row +: 133] = noise[133*row +: 133];
       end
@@ -176,6 +180,8 @@ module tb_vep_back;
   int   first_beat_cycle = -1;
   int   last_beat_cycle = -1;
   int   cycle = 0;
+  logic output_waiting = 1'b0;
+  logic [1024:0] waiting_beat;
 
   task automatic clear_state();
     current_row.valid = 1'b0;
@@ -208,7 +214,8 @@ module tb_vep_back;
       return;
     end
     current_row = row;
-    slice_row  <= row;
+    last_slice_row <= slice_row;
+    slice_row      <= row;
     result_row <= {row.valid, 7'(next_random()), row.set, row.last};
     if (row.valid) begin
       slot_rows[next_slot] = row;
@@ -242,6 +249,7 @@ module tb_vep_back;
     if (!control_reset_n) begin
       phase <= 3'd0;
       go_current <= 1'b0;
+      output_waiting = 1'b0;
       clear_state();
       if (m_axis_tvalid) begin
         fail("m_axis_tvalid high in reset");
@@ -328,6 +336,15 @@ module tb_vep_back;
       if (m_axis_tlast && !m_axis_tvalid) begin
         fail("m_axis_tlast high without m_axis_tvalid");
       end
+
+      // a beat on offer stays until it is taken
+      if (output_waiting && !m_axis_tvalid) begin
+        fail("m_axis_tvalid fell before the beat was taken");
+      end else if (output_waiting && {m_axis_tlast, m_axis_tdata} !== waiting_beat) begin
+        fail("output beat changed while it waited");
+      end
+      output_waiting = m_axis_tvalid && !m_axis_tready;
+      waiting_beat   = {m_axis_tlast, m_axis_tdata};
 
       reserved_rows = reserved_rows - int'(output_row_freed);
       if (phase == 3'd7) begin

@@ -63,6 +63,8 @@ module tb_vep_front;
 
   vep_sequencer sequencer (.*);
 
+  assign phase = sequencer.phase;
+
   vep_config #(.TILE_COUNT(TILE_COUNT)) configuration (
     .scan_en (1'b0),
     .*
