@@ -161,16 +161,27 @@ module vep_stream_out #(
   logic [527:0] skid_data;
   logic [527:0] output_data;
 
+  // The clock gates open on register state alone, whenever a beat may move,
+  // and the selects that m_axis_tready decides sit at the registers' D
+  // inputs. A gate sees its clock earlier than the registers behind it by
+  // their subtree, so an enable from the port would lose that delay against
+  // the port's budget.
+  logic skid_enable;
+  logic output_enable;
+
+  assign skid_enable   = macro_valid;
+  assign output_enable = skid_valid | macro_valid;
+
   vep_clock_gate skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   vep_clock_gate output_gate (
     .clk         (clk),
-    .enable      (output_advance),
+    .enable      (output_enable),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -184,11 +195,15 @@ module vep_stream_out #(
   assign macro_data  = {read_memory[287:144], read_fields[239:120], read_memory[143:0], read_fields[119:0]};
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= macro_data;
+    if (skid_load) begin
+      skid_data <= macro_data;
+    end
   end
 
   always_ff @(posedge output_clk) begin
-    output_data <= skid_valid ? skid_data : macro_data;
+    if (output_advance) begin
+      output_data <= skid_valid ? skid_data : macro_data;
+    end
   end
 
   assign m_axis_tdata = {496'd0, output_data};

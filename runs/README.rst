@@ -10,9 +10,11 @@ gunma-vep runs
 ===========
 
 Every run that decided something is listed below, with a record of its own
-in this folder. Setup timing is at SS (0.63 V, 100 C) with 5% derates, 30 ps
-of setup uncertainty and ideal clocks, since no run has reached the clock
-tree yet. Hold is at FF. An empty cell was not measured in that run.
+in this folder. Setup timing is at SS (0.63 V, 100 C) with 5% derates and 30
+ps of setup uncertainty, with ideal clocks before the clock tree and the
+built tree after it. Hold is at FF. Routed figures are timed with the
+extracted SPEF read at each corner. An empty cell was not measured in that
+run.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +110,76 @@ tree yet. Hold is at FF. An empty cell was not measured in that run.
      -
      -
      - 22,540
+   * - T4
+     - vep_tile
+     - detailed placement, first outline
+     - -7.5
+     - -0.322
+     - -96.2
+     -
+     -
+     - 4,928
+     - 34,450
+   * - T4
+     - vep_tile
+     - clock tree, 57% outline
+     - -17.1
+     - -0.093
+     - +4.3
+     -
+     -
+     - 5,437
+     - 37,794
+   * - T4
+     - vep_tile
+     - global route, 57% outline
+     - 0.0
+     - 0
+     -
+     - 0
+     -
+     -
+     -
+   * - T4
+     - vep_tile
+     - final, SPEF at each corner
+     - +3.0
+     - 0
+     - -17.3
+     -
+     - 0
+     - 5,457
+     - 38,071
+   * - P3
+     - gunma_vep
+     - detailed placement, new RTL and outline
+     - +227.8
+     - 0
+     - -29.2
+     -
+     -
+     - 169,590
+     - 22,534
+   * - P3
+     - gunma_vep
+     - clock tree, own tile tree
+     - -56.7
+     - -0.105
+     - -58.9
+     -
+     -
+     - 170,489
+     - 29,545
+   * - P3
+     - gunma_vep
+     - global route, 10% derating
+     - -73.8
+     - -0.126
+     -
+     - 0
+     -
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -122,3 +194,5 @@ tiles and 21 SRAMs.
 - ``p1_top_placement_stand_in.rst``: run P1.
 - ``p2_top_placement.rst``: run P2.
 - ``m1_mutants.rst``: the mutant runs of both levels.
+- ``c1_top_clock_tree.rst``: the top's clock-tree runs C1 to C6.
+- ``t4_tile_to_gds.rst``: run T4.

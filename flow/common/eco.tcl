@@ -40,20 +40,26 @@ global_route -start_incremental
 
 # Input port buffers
 # An input held by case analysis was skipped by the flow's port buffering,
-# so a port that still meets logic gets its buffer here, beside the port.
+# so a port that still meets logic rather than a buffer or delay cell gets
+# its buffer here, beside the port.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set logic 0
+  foreach load [$net getITerms] {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]] && ![string match HB* [[[$load getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
     continue
   }
   set box [$bterm getBBox]
   set name [$bterm getName]
   set tag [regsub -all {[^A-Za-z0-9_]} $name _]
-  insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell BUFx4_ASAP7_75t_L \
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
     -buffer_name eco_port_buffer_$tag -net_name eco_port_net_$tag
   utl::info FLW 941 "eco: buffer at input port $name"
@@ -67,10 +73,10 @@ foreach bterm [$block getBTerms] {
 set scan_enable [get_ports -filter "direction == input" *scan_en]
 unset_case_analysis $scan_enable
 set root [get_nets -of_objects [get_pins -of_objects \
-  [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $scan_enable]]] -filter "direction == output"]]
+  [get_cells -of_objects [get_pins -of_objects [get_nets [get_full_name $scan_enable]]]] -filter "direction == output"]]
 for {set stage 0} {$stage < 8} {incr stage} {
   set worst [lindex [find_timing_paths -path_delay min -from $scan_enable -group_path_count 1] 0]
-  set slack [expr {[get_property $worst slack] * 1e12}]
+  set slack [get_property $worst slack]
   utl::info FLW 942 [format "eco: scan enable hold slack %.1f ps after %d delay cells" $slack $stage]
   if {$slack >= $::env(ECO_HOLD_MARGIN)} {
     break
@@ -81,8 +87,13 @@ for {set stage 0} {$stage < 8} {incr stage} {
   set root [get_nets -of_objects [get_pins -of_objects $delay -filter "direction == output"]]
 }
 
-# Hold with the scan enable free, then setup with it held low as in
-# functional mode
+# Slew, load and fanout with the scan enable free where ECO_REPAIR_DESIGN
+# is 1, since the flow repaired its tree while case analysis held it. Then
+# hold with the enable free, and setup with it held low as in functional
+# mode.
+if {[env_var_exists_and_non_empty ECO_REPAIR_DESIGN] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin 0 -verbose
@@ -117,8 +128,7 @@ global_route -end_incremental
 # Routing, fill and supplies
 # =============================================================================
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
