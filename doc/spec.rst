@@ -847,6 +847,17 @@ The die is the core plus a margin of 1.08 um on every side. Die and core
 corners lie on a grid of 0.432 um in x and 2.16 um in y, so rows, sites and
 the M4 and M5 tracks of every placed tile coincide with the top's.
 
+The current RTL gives the following outline, from the cell area at global
+route (run T4):
+
+::
+
+    cell area, no taps             5,408 um2
+    tap density                    36 um2 in 8,663 um2 of core = 0.42%
+    core area                      5,408 / (0.57 - 0.0042) = 9,558 um2
+    core                           98.496 x 97.2 um
+    die                            100.656 x 99.36 um
+
 9.2 Top
 -------
 
@@ -870,6 +881,18 @@ keep-out:
 
     width  = west band + 4 tile widths + 3 channels + margins
     height = south band + 4 tile heights + 3 channels + north strip + margins
+
+With the tile of section 9.1 this is
+
+::
+
+    width  = 0.864 + 21.6 + 4 x 100.656 + 3 x 6.912 + 4.32 + 0.864 = 451.008 um
+    height = 1.08 + 44.28 + 4 x 99.36 + 3 x 6.48 + 45.36           = 507.6 um
+
+The east strip of 4.32 um holds the tie cells of the array's east edge, and
+the north strip of 45.36 um keeps the keep-out 5.36 um clear of the top tile
+row. The die is about 24% wider and 19% taller than the first estimate of
+365 x 425 um, because the tile has 35,021 cells against the 22,000 planned.
 
 The outline is fixed at RTL freeze and never grows. Tile-to-tile nets are
 routed as one straight wire on the edge pins' layer (M4 east-west, M5

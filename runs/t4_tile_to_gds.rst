@@ -22,8 +22,9 @@ from that global route:
 
 ::
 
-    cells 5,433 um2 (taps 36 um2) -> core for 57% = 9,557.9 um2
-    die 100.656 x 99.36 um, core 98.496 x 97.2 um
+    cells 5408.3 um2, taps 36.0 um2 in 8663.1 um2 of core
+    core for 57%: 9557.9 um2
+    export DIE_AREA  = 0 0 100.656 99.360
 
 The tile was then run again from the floorplan on that outline. The figures
 are listed below, timed at SS for setup and FF for hold, with SPEF at each

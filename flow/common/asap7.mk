@@ -42,6 +42,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 # =============================================================================
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export PRE_RESIZE_TCL        = $(FLOW_COMMON)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
 

@@ -24,6 +24,23 @@ repair_timing_helper
 # functional clock, and the case is then set again.
 set scan_enable [get_ports -filter "direction == input" *scan_en]
 unset_case_analysis $scan_enable
+
+# The enable must reach every scan flop and clock gate later than its clock
+# by the port's hold margin. Delay cells at the root of its tree, behind the
+# port's buffer, serve them all, where hold repair would pad each of several
+# thousand pins.
+set root [get_nets -of_objects [get_pins scan_enable_buffer/Y]]
+for {set stage 0} {$stage < 8} {incr stage} {
+  set worst [lindex [find_timing_paths -path_delay min -from $scan_enable -group_path_count 1] 0]
+  set slack [get_property $worst slack]
+  utl::info FLW 950 [format "post_cts: scan enable hold slack %.1f ps behind %d delay cells" $slack $stage]
+  if {$slack >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+  insert_buffer -net $root -buffer_cell HB4xp67_ASAP7_75t_L \
+    -buffer_name scan_enable_delay_$stage -net_name scan_enable_delayed_$stage
+  set root [get_nets -of_objects [get_pins -of_objects [get_cells scan_enable_delay_${stage}*] -filter "direction == output"]]
+}
 repair_timing_helper -hold
 set_case_analysis 0 $scan_enable
 

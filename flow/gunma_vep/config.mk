@@ -97,7 +97,6 @@ export PDN_TCL     = $(TOP_FLOW)/pdn.tcl
 # =============================================================================
 
 export PLACE_DENSITY  = 0.60
-export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 
 # Chains are stitched after the placement that ignores the ports, before
 # timing-driven placement buffers the scan ports.

@@ -21,7 +21,7 @@ ORFS = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final
 .PHONY: top-report-global-place top-report-place top-report-cts top-report-global-route top-report-final
 .PHONY: top-early top-check top-check-bad top-image top-clean
 
@@ -46,14 +46,8 @@ top-global-route: top-cts
 top-route: top-global-route
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
 
-# Misses of the routed top are repaired by ECO, and the final report and GDS
-# are made from its database.
-top-eco: top-route
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=5 ECO_REPAIR_DESIGN=1
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-top-final: top-eco
+top-final: top-route
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
 # Stage figures: timing at SS and FF, cells, SLVT share
 STAGE_REPORT = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/stage_report.tcl

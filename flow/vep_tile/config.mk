@@ -70,6 +70,8 @@ export PLACE_DENSITY = 0.66
 # Clock tree
 # =============================================================================
 
-# Hold is repaired 10 ps past zero, because a block's hold reads a few ps
-# worse in flat timing of the cluster than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 30 ps past zero at the tree and at global route. Run T4
+# repaired 10 ps past zero and lost 22 ps of it on the halo inputs by the
+# routed SPEF, and a block's hold reads a few ps worse again in flat timing of
+# the cluster than alone.
+export HOLD_SLACK_MARGIN = 30

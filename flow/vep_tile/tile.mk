@@ -29,7 +29,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route
-.PHONY: tile-route tile-eco tile-final
+.PHONY: tile-route tile-final
 .PHONY: tile-report-global-place tile-report-place tile-report-cts tile-report-global-route tile-report-final
 .PHONY: tile-check tile-outline tile-picture tile-early
 
@@ -60,13 +60,8 @@ tile-global-route: tile-cts
 tile-route: tile-global-route
 	$(ORFS) route
 
-# Hold and setup misses of the routed tile are repaired by ECO, and the final
-# report and GDS are made from its database.
-tile-eco: tile-route
-	$(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=5
-	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-tile-final: tile-eco
+tile-final: tile-route
+	$(ORFS) finish
 
 # =============================================================================
 # Reports
