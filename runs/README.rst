@@ -196,3 +196,4 @@ tiles and 21 SRAMs.
 - ``m1_mutants.rst``: the mutant runs of both levels.
 - ``c1_top_clock_tree.rst``: the top's clock-tree runs C1 to C6.
 - ``t4_tile_to_gds.rst``: run T4.
+- ``p3_top_to_route.rst``: run P3.

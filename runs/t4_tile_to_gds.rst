@@ -69,15 +69,23 @@ flow's port buffering skipped it and the port still drives the first level
 of its tree. The same port must reach every scan flop later than its clock
 by the 85 ps link margin, and the tree's shortest branches miss that by up
 to 141 ps. Hold repair at the tree stage had tried to pad each of the
-several thousand pins and gave up.
+several thousand pins and gave up. The functional hold misses are on the
+halo inputs: the tree stage repaired them 10 ps past zero with placement
+parasitics, and the routed SPEF took 22 ps of that away.
 
-The ECO stage ``flow/common/eco.tcl`` answers both on the routed database:
-a buffer beside each input port that still meets logic, three HB4 delay
-cells at the root of the scan-enable tree (hold slack there went from -95.3
-to +28.3 ps), then hold repair with the enable free and setup repair with it
-held low, and an incremental reroute of the nets whose pins were added or
-moved (148 nets). The functional hold misses on the halo inputs took 18
-delay cells.
+A repair on the routed database was tried first. In a session of its own it
+put a buffer at the scan-enable port, three HB4 delay cells at the root of
+the enable's tree (its hold slack went from -95.3 to +28.3 ps with the
+extracted SPEF), 18 delay cells on the halo inputs, and rerouted the 148
+nets whose pins were added or moved. Its detailed route failed twice: first
+it broke connectivity on 356 nets and crashed (signal 11), then it counted
+762,987 violations at 60% of its first pass. The stage was dropped.
+
+The same fixes went into the flow instead: the scan-enable buffer of the
+top's flow serves both levels (``flow/common/pre_resize.tcl``), the clock
+tree stage puts the delay cells at the root of the enable's tree until its
+hold has the margin (``flow/common/post_cts.tcl``), and the tile repairs
+hold 30 ps past zero. Run T5 carries them.
 
 Not judged in this run: the tile in flat timing of the cluster, where its
 link inputs meet the neighbouring tiles.

@@ -14,8 +14,9 @@ import odb
 USAGE = "openroad -python scripts/check_floorplan.py top|tile DATABASE CONFIG_MK"
 
 # Targets of the block specification (Targets, Floorplan). The tile's outline
-# is sized for 57% with scan, tree and repair in; a placed tile more than 3
-# points away from it no longer fits its outline.
+# is sized for 57% with scan, tree and repair in, so a routed tile must lie
+# within 3 points of it, and a tile before routing may not exceed it, since
+# the tree and repair only add cells.
 TILE_UTILIZATION_PCT = 57.0
 TILE_UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MAX_UM = 8.0
@@ -417,10 +418,13 @@ def check_tile(block, flow, um):
 
     # Utilization
     share = utilization(block, "tile")
-    if abs(share - TILE_UTILIZATION_PCT) > TILE_UTILIZATION_TOLERANCE:
-        fail(f"utilization: {share:.1f}%, target {TILE_UTILIZATION_PCT}% within {TILE_UTILIZATION_TOLERANCE} points")
+    routed = any(net.getWire() is not None for net in block.getNets())
+    if routed and abs(share - TILE_UTILIZATION_PCT) > TILE_UTILIZATION_TOLERANCE:
+        fail(f"utilization: {share:.1f}% routed, target {TILE_UTILIZATION_PCT}% within {TILE_UTILIZATION_TOLERANCE} points")
+    elif not routed and share > TILE_UTILIZATION_PCT + TILE_UTILIZATION_TOLERANCE:
+        fail(f"utilization: {share:.1f}% before routing, above the target of {TILE_UTILIZATION_PCT}%")
     else:
-        passed(f"utilization: {share:.1f}%, target {TILE_UTILIZATION_PCT}%")
+        passed(f"utilization: {share:.1f}% {'routed' if routed else 'before routing'}, target {TILE_UTILIZATION_PCT}%")
     for value, grid, name in ((die.dx(), ORIGIN_GRID_UM[0], "width"), (die.dy(), ORIGIN_GRID_UM[1], "height")):
         if not on_grid(value / um, grid):
             fail(f"outline: {name} {value / um} um is not a multiple of {grid} um")

@@ -10,43 +10,52 @@ hardened tile (`vep_tile`, one strip column each) sit in a 4x4 serpentine
 array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 1,024-bit AXI4-Stream ports. The cluster computes 16 cells per 8 cycles.
 
-![Placed top](runs/img/gunma_vep_placed.png)
+![Top after its clock tree](runs/img/gunma_vep_p3.png)
 
-*Placed top with the real tile views (run P2 in `runs/`), 421.6 x 499.0 um.*
+*The top after its clock tree (run P3 in `runs/`), 451.0 x 507.6 um: 16 tiles
+(blue), 21 SRAMs (orange), the north-east keep-out (green) and the top's cells
+(grey) in the bands and channel crossings.*
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete and passes
-every run of the testbench bit-exact against the reference model; both levels
-have been synthesized and placed once. No level has a clock tree, routing or
-GDS yet, so no full `signoff run` has been made.
+The design is **not signed off**. The tile (`vep_tile`) has been taken to GDS
+and through a full `signoff run`, which passed 24 checks (DRC, LVS, IR drop,
+clocks, gate-level simulation, coverage and mutants among them) and failed
+three: hold, one port without a buffer, and the run record. The flow fixes
+for the first two are committed and a second tile run (T5) is under way. The
+top (`gunma_vep`) has been placed, given its clock tree and globally routed
+(run P3); it has had no full `signoff run` yet. `signoff/pending` lists every
+open item with its figure.
 
-The targets and the measured results are listed below. Figures come from the
-commit that holds this README and name the run behind them (`runs/`).
+The targets and the measured results are listed below. Figures name the run
+behind them (`runs/`); runs T4 and P3 are from commit c9035be.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 cells per 8 cycles | 16.00 (`FIGURE cells_per_8_cycles`) | bench `test=workload` |
-| Bench, 11 runs bit-exact | BENCH PASS | all pass, 2.8 s together | `signoff --only bench`, both levels |
-| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1 |
-| Tile size | planned 22,000 cells | 35,023 at synthesis | T2 |
-| Top size | planned 15,000 cells of its own | 18,795 at synthesis | P2 |
-| Tile utilization | 57% | 56.9% placed | T3 |
-| Placed WNS at SS, tile | within 5% of 1 ns | -4.0 ps (-38.3 ps after a quick clock tree) | T3 |
-| Placed WNS at SS, top | within 5% of 1 ns | -114.7 ps (missed; slot-phase fan-out in the top's RTL) | P2 |
-| SLVT share | at most 28% per level | 0.0% tile, 0.0% top (placed) | T3, P2 |
-| Clock, hold, IR drop, DRC, LVS | specification targets | not run | - |
+| Bench, 11 runs bit-exact | BENCH PASS | all pass, about 3 s together | `signoff --only bench`, both levels |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
+| Tile size | planned 22,000 cells | 35,021 at synthesis, 38,071 routed | T4 |
+| Top size | planned 15,000 cells of its own | 18,121 at synthesis, 29,545 after the tree | P3 |
+| Tile utilization | 57% | 57.0% routed | T4 |
+| Outline | fixed at RTL freeze | tile 100.656 x 99.36 um, top 451.008 x 507.6 um | T4, P3 |
+| Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
+| Routed setup WNS at SS, tile | 0 | +3.0 ps | T4 |
+| Hold at FF and in scan shift, tile | 0 | -12.0 ps (func), -141.4 ps (scan_shift, scan enable) | T4 sign-off |
+| Tile pins at the top | within 20 ps | 645.2 to 657.7 ps at SS | P3 |
+| Tile port registers | within 15 ps of the tile's mean | -15.9 to +24.8 ps at SS | T4 |
+| SLVT share | at most 28% per level | tile 0.8%, top 0.6% | T4, P3 |
+| IR drop, tile | 0.5% | passes `signoff` ir | T4 sign-off |
+| DRC, LVS, tile | clean | pass | T4 sign-off |
+| Scan shift and reset simulation, tile | pass | pass (4 chains of 1,136 to 1,137 flops) | T4 |
+| Top: routing, hold, IR, DRC, LVS, flat timing, link skew, pin alignment | specification targets | not run yet | - |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
-gives 12 for a tile of 35,023 cells; 16 is kept because the locked goal is 16
-cells per 8 cycles. This is open (`runs/t1_t2_tile_first_synthesis_and_placement.rst`).
-
-Open items: the top's placed timing (the slot-phase fan-out in `vep_collect`
-and `vep_distribute`), the outline (421.6 x 499.0 um, larger than the first
-estimate), the clock tree,
-timing repair, routing and GDS at both levels, full `signoff` runs, flat
-timing and link skew, the scan shift simulation and the four-state reset
-simulation (`signoff/pending`).
+gives 12 for a tile of 35,021 cells. 16 is kept because the specification's
+throughput of 16 cells per 8 cycles needs 16 tiles; the cluster is then about
+579,000 cells and the die about 24% wider and 19% taller than the first
+estimate (specification, sections 9 and 12.1).
 
 Known weaknesses:
 
@@ -57,6 +66,18 @@ Known weaknesses:
 - Back-to-back strips start without a drain only while the input FIFO holds
   9 rows of the next strip; it holds at most 10 waiting rows, so the margin
   is one row (specification, section 5.3).
+- The top's clock tree aligns the tile pins by delaying the register tree by
+  about 290 ps, so paths between the top and a tile carry on-chip variation on
+  about 650 ps of unshared clock path (`runs/c1_top_clock_tree.rst`).
+- Two of the tile's 891 port registers lie outside the 15 ps that the
+  specification allows each tile (+24.8 ps and -15.9 ps at SS); `signoff`'s
+  own bound of 30 ps passes.
+- `signoff` counts no point of a constant function, and the clamp in
+  `vep_tile_control.sv` (`clamp_shift`) is one, though it runs on the
+  configuration at run time. Its three arms are reached by the committed
+  cases, as the model shows, but the coverage figure leaves them out.
+- The four-state reset check runs on netlists only: Icarus 13 cannot
+  elaborate `vep_tile_control.sv` (a genvar in a clock-gate port expression).
 
 ## Test command
 
@@ -66,19 +87,28 @@ Known weaknesses:
 
 It installs what it uses, then runs `make ci` (`scripts/ci.sh`): the model's
 self-checks and a check that the generated cases are current; `signoff run
---only lock,design,bench,mutants` at both levels; the tile flow through global
-placement with its constraint, macro and supply checks; `signoff run --early`
-on both levels; and the project's floorplan and scan check, which must also
-fail on the unstitched floorplan. A run of `.ci/run` with an empty HOME on
-commit cc669f2 passed every lane in about 17 minutes.
+--only lock,design,bench,coverage,mutants` at both levels; the tile flow
+through global placement with its constraint, macro and supply checks;
+`signoff run --early` on both levels; the project's floorplan and scan check,
+which must also fail on the unstitched floorplan; and the scan shift and
+four-state reset simulations of the stitched tile, each of which must also
+fail on a broken copy.
+
+`make signoff` rebuilds both levels to GDS and their hand-off views (`make
+handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
+project's own checks (`scripts/signoff.sh`): floorplan, utilization, keep-out,
+layers and SLVT share, pin alignment, flat timing of the cluster with link and
+hierarchy skew, scan shift and reset simulations, each with a broken input
+that must fail. It takes several hours.
 
 ## Tools
 
 | Tool | Used for |
 |---|---|
 | `signoff` 1.6d | the project's sign-off: bench, mutants, timing, layout and deck checks |
-| OpenROAD-flow-scripts (asap7 platform), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement |
-| Verilator 5 | testbench and unit benches |
+| OpenROAD-flow-scripts (asap7 platform), OpenROAD, OpenSTA, Yosys with `read_slang` | synthesis to GDS, views, flat timing |
+| Verilator 5 | testbench, unit benches, scan shift simulation |
+| Icarus Verilog 13 | four-state reset simulation |
 | Python 3 with NumPy | reference model and case generator |
 | KLayout | layout pictures |
 
@@ -88,7 +118,7 @@ commit cc669f2 passed every lane in about 17 minutes.
 |---|---|
 | `doc/` | block specification, interface description, plan review table |
 | `rtl/` | SystemVerilog of both levels, SRAM and clock-gate wrappers, the SRAM's 1R1W simulation model |
-| `tb/`, `tests/` | top-level testbench, unit benches, generated test cases |
+| `tb/`, `tests/` | top-level testbench, scan shift and reset benches, unit benches, generated test cases and the broken inputs of the own checks |
 | `model/` | bit-exact reference model and case generator |
 | `flow/` | constraints by mode, ORFS settings and hooks of both levels |
 | `signoff/` | sign-off configurations, the locked limits, the pending list |
