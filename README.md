@@ -92,7 +92,8 @@ through global placement with its constraint, macro and supply checks;
 `signoff run --early` on both levels; the project's floorplan and scan check,
 which must also fail on the unstitched floorplan; and the scan shift and
 four-state reset simulations of the stitched tile, each of which must also
-fail on a broken copy.
+fail on a broken copy. A run of `.ci/run` with an empty HOME on commit
+f17fd88 passed every lane in about 20 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
