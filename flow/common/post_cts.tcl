@@ -29,7 +29,8 @@ unset_case_analysis $scan_enable
 # by the port's hold margin. Delay cells at the root of its tree, behind the
 # port's buffer, serve them all, where hold repair would pad each of several
 # thousand pins.
-set root [get_nets -of_objects [get_pins scan_enable_buffer/Y]]
+set root [get_nets -of_objects [get_pins -filter "direction == output" -of_objects \
+  [get_cells -of_objects [get_pins -of_objects [get_nets [get_full_name $scan_enable]]]]]]
 for {set stage 0} {$stage < 8} {incr stage} {
   set worst [lindex [find_timing_paths -path_delay min -from $scan_enable -group_path_count 1] 0]
   set slack [get_property $worst slack]
