@@ -180,6 +180,26 @@ run.
      -
      -
      -
+   * - P3
+     - gunma_vep
+     - routed, ``signoff run``
+     - -66.4
+     -
+     - -54.6
+     -
+     - 0 (router)
+     -
+     -
+   * - T5
+     - vep_tile
+     - clock tree, scan-enable root delay, hold margin 30 ps
+     - -48.7
+     - -0.423
+     - +28.3
+     -
+     -
+     - 5,802
+     - 41,552
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),

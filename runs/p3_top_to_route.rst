@@ -16,7 +16,8 @@ taken by its views: from the tile's clock tree (run T4) up to the top's clock
 tree, and from the routed tile's hand-off for global routing on. The top's
 clock tree is the one of run C6.
 
-The figures are listed below, at SS for setup and FF for hold.
+The figures are listed below, at SS for setup and FF for hold. Detailed
+routing took 7 iterations from 12,688 violations to none.
 
 ========================  ==========  ============  ==============
 Figure                    Placed      Clock tree    Global route
@@ -61,3 +62,66 @@ At global route 63 pins miss the slew limit, most of them scan-enable pins
 in ``stream_in`` and ``configuration`` (472 ps against 320 ps), because the
 flow repaired that tree while case analysis held the enable low. The top's
 ECO stage repairs slew with the enable free.
+
+3 Routed top
+============
+
+The flow's final report stopped in its drop analysis, because one channel
+crossing has no VDD (PSM-0069): the crossing south-west of tile (3, 3), which
+holds the quadrant buffer of the north-east quadrant, the leaf of tile (3, 3)
+and their delay cells. The final database, netlist, SPEF and GDS were written
+before that step and were taken on from there. ``signoff run`` was made on
+commit c9035be's RTL (synthesized again for the run) with the tile views of
+run T4, and failed these items:
+
+::
+
+    FAIL  slack        setup/func/SS: -0.066353 ns, distribute/column[0].slice_data[59] to
+                       tile_row[0].tile_column[0].tile/south_slice[59]; 42 endpoints miss
+                       hold/func/SS: -0.093236 ns, tile_row[0].tile_column[0].tile/west_result[95]
+                       to collect/captured[0][95]; 522 endpoints miss
+                       hold/scan_shift/SS: -0.21882 ns, scan_en to stream_out/output_data[13]/SE
+    FAIL  grid         connected/VDD: 213 pins and shapes are cut off
+    FAIL  electrical   slew/func/SS: 120 pins over, scan-enable pins at 0.4516 ns (at most 0.32)
+    FAIL  structure    496 constant outputs and 304 unread inputs not listed under [[allow]]
+    FAIL  equiv        8 of 11930 macro inputs differ from the synthesised netlist (the first
+                       tile row's scan inputs)
+    FAIL  lvs          vep_tile is not drawn as in its library
+
+The beat bits that the specification leaves unused are now listed under
+``[[allow]]`` (a run of the structure check on the same database passed). The
+first tile row's scan inputs differ because the stitch puts the top's own
+flops ahead of the tiles, where the RTL joins those inputs to the scan
+ports; ``[[inserted]]`` takes ports only, so the stitch must put the top's
+flops after the tiles instead. The drop analysis found VDD in two pieces
+(the crossing above) and 6.47% on VSS against the top's 2.5% share, at a
+clock buffer of ``stream_in`` in the south band. Port registers lie up to
+101 ps from the mean arrival against 50 ps, and 12 clock pins exceed the
+60 ps slew limit.
+The LVS miss comes from this run alone: the top was placed with the tile's
+LEF from its clock tree and routed with the routed tile's LEF.
+
+The project's own checks on the routed top:
+
+==============================  =====================================================
+Check                           Result
+==============================  =====================================================
+Pin alignment                   6,600 of 6,612 links straight; 12 take a via to M4
+Flat timing, func, SS           setup -110.4 ps (185 endpoints), hold -113.2 ps
+Flat timing, func, FF           setup +245.7 ps, hold -75.4 ps (1,094 endpoints)
+Link skew                       worst 40.4 ps at SS, 30.5 ps at FF, limit 100 ps
+Link hold at FF                 every one of the 6,600 links, worst +106.1 ps
+Hierarchy skew                  236.8 ps at SS, 157.8 ps at FF, limit 100 ps
+==============================  =====================================================
+
+The links between tiles hold with room to spare, so the 85 ps margin of the
+tile's inputs is more than the tree needs. The misses lie between the top's
+registers and the tiles: the top's register tree spreads over 193 ps at SS
+(850 to 1,042 ps), and the tile pins were aligned to its mean. The
+distribution and collection registers beside the first tile row and column
+clock late against the tiles, so the slices into the tiles lose setup and
+the result slices out of them lose hold. Balancing the
+top's gated branches against each other, and the scan-enable root delay that
+run T5 brings to the tile, are the next changes of the top's tree. Not run on
+this database: flat timing in scan_shift mode, and the top's scan shift and
+reset simulations.

@@ -19,13 +19,16 @@ array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 ## Status
 
 The design is **not signed off**. The tile (`vep_tile`) has been taken to GDS
-and through a full `signoff run`, which passed 24 checks (DRC, LVS, IR drop,
-clocks, gate-level simulation, coverage and mutants among them) and failed
-three: hold, one port without a buffer, and the run record. The flow fixes
-for the first two are committed and a second tile run (T5) is under way. The
-top (`gunma_vep`) has been placed, given its clock tree and globally routed
-(run P3); it has had no full `signoff run` yet. `signoff/pending` lists every
-open item with its figure.
+and through a full `signoff run` (run T4), which passed 24 checks (DRC, LVS,
+IR drop, clocks, gate-level simulation, coverage and mutants among them) and
+failed three: hold, one port without a buffer, and the run record. The flow
+fixes for the first two are committed and a second tile run (T5) is under
+way. The top (`gunma_vep`) has been routed to GDS (run P3, on the RTL before
+commit b113f9e) and through a full `signoff run`, which failed on setup and
+hold between the top and the tiles, port-register skew, one unpowered channel
+crossing, IR drop, slew, one equivalence item and LVS (`runs/p3_top_to_route.rst`).
+The links between tiles pass flat timing with room to spare. `signoff/pending`
+lists every open item with its figure.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`); runs T4 and P3 are from commit c9035be.
@@ -49,7 +52,12 @@ behind them (`runs/`); runs T4 and P3 are from commit c9035be.
 | IR drop, tile | 0.5% | passes `signoff` ir | T4 sign-off |
 | DRC, LVS, tile | clean | pass | T4 sign-off |
 | Scan shift and reset simulation, tile | pass | pass (4 chains of 1,136 to 1,137 flops) | T4 |
-| Top: routing, hold, IR, DRC, LVS, flat timing, link skew, pin alignment | specification targets | not run yet | - |
+| Routed setup and hold, top | 0 | setup -66.4 ps, hold -93.2 ps (func, SS), between the top and the tiles | P3 sign-off |
+| Skew through the hierarchy | 100 ps | 236.8 ps at SS (top registers to tile registers) | P3 flat timing |
+| Skew on tile-to-tile links | 100 ps | 40.4 ps at SS, 30.5 ps at FF; every link holds by at least 106 ps at FF | P3 flat timing |
+| Pin alignment | every link straight on one track | 6,600 of 6,612 | P3 |
+| IR drop, top | 2.5% | VSS 6.47%, VDD cut off in one channel crossing | P3 sign-off |
+| Port registers, top | within 50 ps of the mean | up to 100.8 ps | P3 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
 gives 12 for a tile of 35,021 cells. 16 is kept because the specification's
