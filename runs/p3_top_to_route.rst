@@ -112,6 +112,8 @@ Flat timing, func, FF           setup +245.7 ps, hold -75.4 ps (1,094 endpoints)
 Link skew                       worst 40.4 ps at SS, 30.5 ps at FF, limit 100 ps
 Link hold at FF                 every one of the 6,600 links, worst +106.1 ps
 Hierarchy skew                  236.8 ps at SS, 157.8 ps at FF, limit 100 ps
+Scan shift simulation           pass, 8 chains of 9,734 to 9,738 flops
+Four-state reset simulation     pass
 ==============================  =====================================================
 
 The links between tiles hold with room to spare, so the 85 ps margin of the
@@ -123,5 +125,4 @@ clock late against the tiles, so the slices into the tiles lose setup and
 the result slices out of them lose hold. Balancing the
 top's gated branches against each other, and the scan-enable root delay that
 run T5 brings to the tile, are the next changes of the top's tree. Not run on
-this database: flat timing in scan_shift mode, and the top's scan shift and
-reset simulations.
+this database: flat timing in scan_shift mode.

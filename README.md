@@ -51,7 +51,7 @@ behind them (`runs/`); runs T4 and P3 are from commit c9035be.
 | SLVT share | at most 28% per level | tile 0.8%, top 0.6% | T4, P3 |
 | IR drop, tile | 0.5% | passes `signoff` ir | T4 sign-off |
 | DRC, LVS, tile | clean | pass | T4 sign-off |
-| Scan shift and reset simulation, tile | pass | pass (4 chains of 1,136 to 1,137 flops) | T4 |
+| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T4, P3 |
 | Routed setup and hold, top | 0 | setup -66.4 ps, hold -93.2 ps (func, SS), between the top and the tiles | P3 sign-off |
 | Skew through the hierarchy | 100 ps | 236.8 ps at SS (top registers to tile registers) | P3 flat timing |
 | Skew on tile-to-tile links | 100 ps | 40.4 ps at SS, 30.5 ps at FF; every link holds by at least 106 ps at FF | P3 flat timing |
