@@ -88,6 +88,12 @@ run T4, and failed these items:
                        tile row's scan inputs)
     FAIL  lvs          vep_tile is not drawn as in its library
 
+Passed: lock, size, design, placement, crossings, parasitics, corners,
+bench, routing, macros, coverage, gate-level simulation, power, exceptions,
+constrained, sdc and mutants. The DRC of the top, which the command runs in
+469 windows, had reached window 22 after 40 minutes when the session ended,
+so the top has no DRC result yet.
+
 The beat bits that the specification leaves unused are now listed under
 ``[[allow]]`` (a run of the structure check on the same database passed). The
 first tile row's scan inputs differ because the stitch puts the top's own

@@ -26,7 +26,8 @@ fixes for the first two are committed and a second tile run (T5) is under
 way. The top (`gunma_vep`) has been routed to GDS (run P3, on the RTL before
 commit b113f9e) and through a full `signoff run`, which failed on setup and
 hold between the top and the tiles, port-register skew, one unpowered channel
-crossing, IR drop, slew, one equivalence item and LVS (`runs/p3_top_to_route.rst`).
+crossing, IR drop, slew, one equivalence item and LVS; its DRC did not
+finish (`runs/p3_top_to_route.rst`).
 The links between tiles pass flat timing with room to spare. `signoff/pending`
 lists every open item with its figure.
 
