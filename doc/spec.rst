@@ -1001,7 +1001,9 @@ The static drop limit of 3% per rail is shared between the levels, because
 their drops add: 0.5% inside the tile and 2.5% at the top, from the bump sites
 to every pin. The chip's bumps over the cluster feed the M9 straps, each
 rail's bumps 50 um apart, and each bump is modelled as source points over its
-pad. Each SRAM macro is taken at 2.5 mW, because the kit's SRAM views carry
+pad. The macro expects its VDD bumps at (25 + 50i, 25 + 50j) um and its VSS
+bumps at (50i, 50j) um from its origin. VSS pads on the south and west edges
+feed the macro through the part of the pad that lies over it. Each SRAM macro is taken at 2.5 mW, because the kit's SRAM views carry
 no power tables (*Quantized Gemmini: A Design Space Exploration of Integer
 Precision in DNN Acceleration*, section 5.5). Each tile is loaded with its
 own power from the sustained workload, and the tile's own analysis places its

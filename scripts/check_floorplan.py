@@ -331,9 +331,14 @@ def check_top(block, flow, um):
             continue
         if end.getInst().getName() != grid[(0, chain // 2)].getName() or end.getMTerm().getName() != f"south_scan_in[{chain % 2}]":
             fail(f"scan: chain {chain} enters {end.getInst().getName()}/{end.getMTerm().getName()}")
-        ret = grid[(0, chain // 2)].findITerm(f"south_scan_out[{chain % 2}]")
-        out = follow(ret.getNet()) if ret.getNet() else []
-        if not any(isinstance(load, odb.dbBTerm) and load.getName() == f"scan_out[{chain}]" for load in out):
+        total += count
+        exit_pin = grid[(0, chain // 2)].findITerm(f"south_scan_out[{chain % 2}]")
+        if exit_pin.getNet() is None:
+            fail(f"scan: chain {chain} leaves its tiles on an open pin")
+            continue
+        count, end = walk_chain(exit_pin.getNet(), lambda load: isinstance(load, odb.dbBTerm)
+                                and load.getName() == f"scan_out[{chain}]")
+        if end is None:
             fail(f"scan: chain {chain} does not return to scan_out[{chain}]")
         total += count
     if total != len(flops):

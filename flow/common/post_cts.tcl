@@ -17,6 +17,17 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 # Setup and hold in functional mode
 repair_timing_helper
 
+# Extra hold margin at the inputs
+# Routing moved the input capture flops of run T4 up to 22 ps later against
+# the tree's mean, and the halo inputs lost that much hold by the routed SPEF.
+# Their minimum input delay is lowered by INPUT_HOLD_MARGIN for one more hold
+# repair, and the SDC is then read again.
+if {[info exists ::env(INPUT_HOLD_MARGIN)]} {
+  set_input_delay {*}$::outside -min [expr {$::input_min - $::env(INPUT_HOLD_MARGIN)}] [all_inputs -no_clocks]
+  repair_timing_helper -hold
+  read_sdc $::env(FUNC_SDC_FILE)
+}
+
 # Scan enable paths
 # Case analysis holds scan enable low in the functional SDC, so its paths to
 # the scan flops and clock gates are not timed there. Hold does not depend on
@@ -24,6 +35,10 @@ repair_timing_helper
 # functional clock, and the case is then set again.
 set scan_enable [get_ports -filter "direction == input" *scan_en]
 unset_case_analysis $scan_enable
+
+# Slew and load of the enable's tree, which the earlier repairs skipped as
+# a constant net
+repair_design_helper
 
 # The enable must reach every scan flop and clock gate later than its clock
 # by the port's hold margin. Delay cells at the root of its tree, behind the

@@ -4,8 +4,10 @@
 # =============================================================================
 
 # Each rail's bumps stand 50 um apart in both directions, VSS offset by half
-# a pitch from VDD. A bump is modelled as points on the M9 straps of its net
-# under its 16 um pad, 4 um apart along each strap. The table printed here is
+# a pitch from VDD in x and y, with the lattice's origin at the macro's
+# origin. VSS bumps so lie on the south and west edges, and only the part of
+# their pads over the macro feeds it. A bump is modelled as points on the M9
+# straps of its net under its 16 um pad, 4 um apart along each strap. The table printed here is
 # the [power] sources of signoff/gunma_vep.toml; run it again on the grid's
 # database whenever the outline or the mesh changes:
 #   openroad -python flow/gunma_vep/bumps.py 2_4_floorplan_pdn.odb
@@ -15,7 +17,7 @@ import sys
 import odb
 
 BUMP_PITCH = 50.0
-BUMP_START = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+BUMP_START = {"VDD": (25.0, 25.0), "VSS": (0.0, 0.0)}
 PAD = 16.0
 STEP = 4.0
 

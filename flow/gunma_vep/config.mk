@@ -113,6 +113,12 @@ export POST_GLOBAL_PLACE_TCL         =
 export PRE_CTS_TCL  = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
+# Leaves of the register tree are delayed to within this many ps of the
+# latest leaf, which keeps the port registers inside the 50 ps that sign-off
+# allows around the mean. A window of 35 ps left them 54 ps from the mean on
+# run P3's tree, because cells overshoot and leaves spread inside.
+export REGISTER_BALANCE_WINDOW = 10
+
 # Signals on M1 to M7; M8 and M9 carry the power mesh only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

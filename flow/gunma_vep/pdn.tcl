@@ -19,8 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Band rails and M8/M9 mesh
 # =============================================================================
 
-# The mesh has straps of each net every 10.8 um on M8 and M9, so that every
-# tile and every SRAM lies under both nets of M8. The rails reach it through
+# The mesh has straps of each net every 10.8 um on M9 and every 10.584 um
+# on M8, so that every tile and every SRAM lies under both nets of M8. The
+# M8 pitch is a tenth of the tile rows' pitch (105.84 um), and each pair of
+# M8 straps lies inside the height of the channel crossings, whose rows and
+# M3 straps reach the mesh only there. The rails reach it through
 # thin M3 straps, because a stack from M2 straight to M9 is blocked wherever
 # an M8 strap of the other net passes over. Stacks down from M8 are cut to
 # two by two vias: a full array under a 1.6 um strap leaves pads as tall on
@@ -30,7 +33,7 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.584 -offset 7.188 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}

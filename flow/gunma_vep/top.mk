@@ -12,7 +12,7 @@ include $(PROJECT)/flow/common/cells.mk
 TOP_BUILD    ?= $(PROJECT)/build/flow_top
 TILE_VIEWS   ?= $(PROJECT)/build/handoff/vep_tile
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 TOP_RESULTS   = $(TOP_BUILD)/results/asap7/gunma_vep/$(FLOW_VARIANT)
 
 ORFS = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \

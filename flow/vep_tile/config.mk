@@ -70,8 +70,9 @@ export PLACE_DENSITY = 0.66
 # Clock tree
 # =============================================================================
 
-# Hold is repaired 30 ps past zero at the tree and at global route. Run T4
-# repaired 10 ps past zero and lost 22 ps of it on the halo inputs by the
-# routed SPEF, and a block's hold reads a few ps worse again in flat timing of
-# the cluster than alone.
-export HOLD_SLACK_MARGIN = 30
+# Hold is repaired 10 ps past zero, and 35 ps on paths from the inputs. Run
+# T4 repaired 10 ps everywhere and lost 22 ps of it on the halo inputs by the
+# routed SPEF. Run T5 repaired 30 ps everywhere and grew by 3,700 cells to
+# 60.6% utilization after the tree.
+export HOLD_SLACK_MARGIN  = 10
+export INPUT_HOLD_MARGIN  = 25
