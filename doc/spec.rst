@@ -813,8 +813,12 @@ The only clock is ``clk``, named ``core_clk`` in every SDC: 1.0 GHz in mode
 Scan is full scan with muxed-D scan flops (``SDFHx1``). The tile has four
 chains, two running north and two running south, declared in its RTL as ports.
 At the top each tile column carries two chains that run up through its tiles
-and back down, and the top's own registers join them, for 8 chains
-(``scan_in[7:0]``, ``scan_out[7:0]``). ``scan_en`` is 0 by case analysis in
+and back down, and the top's own registers join them between the tile row 0
+exit and ``scan_out``, for 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``).
+Chain c enters tile (0, c / 2) at ``south_scan_in[c % 2]``, so the tile
+inputs keep the drivers of the RTL, and the top's flops are split west to
+east into eight strips of equal count. ``SDFHx1`` has only an inverted
+output, so a chain inverts at every flop. ``scan_en`` is 0 by case analysis in
 ``func`` and free in ``scan_shift``. Clock gates take ``scan_en`` on their test
 enable.
 
@@ -900,6 +904,24 @@ north-south) across the channel. The top routes signals on M1 to M7, and its
 power mesh is M8 and M9, joined to the bands' rails and to the tiles' M5
 straps by via stacks.
 
+9.3 Outline at RTL freeze
+-------------------------
+
+The RTL and testbench are frozen at commit b113f9e. The outline that 57%
+tile utilization gives for that RTL (sections 9.1 and 9.2) is fixed as
+follows, and every later RTL change needs a reason from a report, a review
+or a failing test.
+
+The frozen outline is listed below.
+
+::
+
+    tile core          98.496 x 97.2 um    (1.08, 1.08) to (99.576, 98.28)
+    tile die           100.656 x 99.36 um
+    top core           449.28 x 505.44 um  (0.864, 1.08) to (450.144, 506.52)
+    top die            451.008 x 507.6 um
+    keep-out           (411.008, 467.6) to (451.008, 507.6)
+
 10 Clock tree
 =============
 
@@ -918,7 +940,11 @@ sees one arrival and the top's port registers stay near the mean.
 
 The top's registers, clock gates and SRAMs are clocked by the tree builder.
 The SRAMs stay on its tree, where they arrive with the registers beside them.
-The tiles have a tree of their own, built after the register tree:
+The tree builder leaves the branches behind clock gates up to 190 ps later
+than the free ones, so every leaf net whose registers arrive more than 10 ps
+before the latest leaf less 10 ps gets delay cells ahead of its driver. The
+registers then lie within the 50 ps that the port budgets allow around the
+mean. The tiles have a tree of their own, built after the register tree:
 
 =====================  ==========================================================
 Level                  Placement and load
@@ -1003,9 +1029,13 @@ to every pin. The chip's bumps over the cluster feed the M9 straps, each
 rail's bumps 50 um apart, and each bump is modelled as source points over its
 pad. The macro expects its VDD bumps at (25 + 50i, 25 + 50j) um and its VSS
 bumps at (50i, 50j) um from its origin. VSS pads on the south and west edges
-feed the macro through the part of the pad that lies over it. Each SRAM macro is taken at 2.5 mW, because the kit's SRAM views carry
-no power tables (*Quantized Gemmini: A Design Space Exploration of Integer
-Precision in DNN Acceleration*, section 5.5). Each tile is loaded with its
+feed the macro through the part of the pad that lies over it.
+
+Each SRAM macro is taken at 2.5 mW (*Quantized Gemmini: A Design Space
+Exploration of Integer Precision in DNN Acceleration*, section 5.5). The
+kit's SRAM Liberty carries about 5.5 mW of its own, and sign-off adds the
+2.5 mW to it, so the drop is analysed at 8.0 to 8.15 mW per SRAM and the grid
+(section 9.2) is sized for that. Each tile is loaded with its
 own power from the sustained workload, and the tile's own analysis places its
 sources where the top's via stacks land. Figures that rest on the SRAM's
 typical-only view are estimates.

@@ -217,3 +217,4 @@ tiles and 21 SRAMs.
 - ``c1_top_clock_tree.rst``: the top's clock-tree runs C1 to C6.
 - ``t4_tile_to_gds.rst``: run T4.
 - ``p3_top_to_route.rst``: run P3.
+- ``i1_top_grid_ir.rst``: run I1, static drop of the top's grid.

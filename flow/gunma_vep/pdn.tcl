@@ -19,41 +19,53 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Band rails and M8/M9 mesh
 # =============================================================================
 
-# The mesh has straps of each net every 10.8 um on M9 and every 10.584 um
+# The mesh has a VDD and a VSS strap every 6.0 um on M9 and every 10.584 um
 # on M8, so that every tile and every SRAM lies under both nets of M8. The
 # M8 pitch is a tenth of the tile rows' pitch (105.84 um), and each pair of
 # M8 straps lies inside the height of the channel crossings, whose rows and
-# M3 straps reach the mesh only there. The rails reach it through
-# thin M3 straps, because a stack from M2 straight to M9 is blocked wherever
-# an M8 strap of the other net passes over. Stacks down from M8 are cut to
-# two by two vias: a full array under a 1.6 um strap leaves pads as tall on
-# M4 and M6 that close those layers' tracks, and global routing then took
-# detours of 100 um in the south band.
+# M3 straps reach the mesh only there. M8 and M9 straps are 2.0 um wide, the
+# layers' maximum, because the kit gives both layers 0.401 ohm per square.
+# An extra M8 pair runs along the south edge, because the band's first rows
+# were otherwise 8 um of M3 strap away from M8.
+#
+# The rails reach the mesh through thin M3 straps, because a stack from M2
+# straight to M9 is blocked wherever an M8 strap of the other net passes
+# over. A stack from M3 to M8 has one V5 cut and is the largest resistance
+# on the way, so the M3 straps stand 1.35 um apart and each stack has four
+# rows of cuts. Stacks are kept to a single column: a full array under a
+# wide strap leaves pads as tall on M4 and M6 that close those layers'
+# tracks, and global routing then took detours of 100 um in the south band.
+# Their cuts are 0.08 um apart, because V6 cuts closer than 45 nm break the
+# kit's spacing rule.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.584 -offset 7.188 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 1.26 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.584 -offset 7.788 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.584 -offset 1.12 -number_of_straps 1 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
-add_pdn_connect -grid top -layers {M3 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid top -layers {M3 M8} -max_rows 4 -max_columns 2 -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # =============================================================================
 # Tiles
 # =============================================================================
 
-# The tile's supply pins are its M5 straps
+# The tile's supply pins are its M5 straps. The solver feeds a macro at the
+# middle of each pin, so the stacks there carry most of its current.
 define_pdn_grid -name tile -macro -cells vep_tile -voltage_domains CORE
-add_pdn_connect -grid tile -layers {M5 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid tile -layers {M5 M8} -max_rows 4 -max_columns 2 -cut_pitch {0.34 0.08}
 
 # =============================================================================
 # SRAMs
 # =============================================================================
 
-# M5 straps cross the SRAM's M4 supply pins and join M8
+# M5 straps cross the SRAM's M4 supply pins and join M8. An SRAM draws
+# 8 mW over 280 um2, so it gets a strap of each net every 1.08 um and
+# stacks of eight cuts.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 8 -max_columns 2 -cut_pitch {0.34 0.08}
