@@ -31,16 +31,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails reach the mesh through thin M3 straps, because a stack from M2
 # straight to M9 is blocked wherever an M8 strap of the other net passes
 # over. A stack from M3 to M8 has one V5 cut and is the largest resistance
-# on the way, so the M3 straps stand 1.35 um apart and each stack has four
-# rows of cuts. Stacks are kept to a single column: a full array under a
-# wide strap leaves pads as tall on M4 and M6 that close those layers'
-# tracks, and global routing then took detours of 100 um in the south band.
+# on the way, so each stack has four rows of cuts. The M3 straps stand
+# 2.7 um apart: at 1.35 um the detailed placer ran for over 45 minutes on
+# the top instead of 4 (run P4). Stacks are kept to a single column: a full
+# array under a wide strap leaves pads as tall on M4 and M6 that close those
+# layers' tracks, and global routing then took detours of 100 um in the
+# south band.
 # Their cuts are 0.08 um apart, because V6 cuts closer than 45 nm break the
 # kit's spacing rule.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 1.26 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.584 -offset 7.788 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.584 -offset 1.12 -number_of_straps 1 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.7 -extend_to_boundary
