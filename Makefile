@@ -79,7 +79,7 @@ FINAL_FILES  = 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.odb
 .PHONY: handoff tile-handoff top-handoff signoff
 
 tile-handoff:
-	$(MAKE) -f flow/vep_tile/tile.mk tile-final
+	$(MAKE) -f flow/vep_tile/tile.mk tile-eco
 	$(call views,$(CURDIR)/flow/vep_tile/config.mk,$(TILE_FINAL)/6_final.odb,$(HANDOFF)/vep_tile,$(abspath $(BUILD))/views_work_tile,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/vep_tile_func.sdc CLOCK_TREE_BUILT=1 SPEF_FILE=$(TILE_FINAL)/6_final.spef)
 	cd $(TILE_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/vep_tile/
 

@@ -76,3 +76,11 @@ export PLACE_DENSITY = 0.66
 # 60.6% utilization after the tree.
 export HOLD_SLACK_MARGIN  = 10
 export INPUT_HOLD_MARGIN  = 25
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# A cell on a failing setup path is swapped to SLVT only while its output
+# keeps this many ps of hold at FF.
+export ECO_HOLD_FLOOR = 15

@@ -29,7 +29,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route
-.PHONY: tile-route tile-final
+.PHONY: tile-route tile-final tile-eco
 .PHONY: tile-report-global-place tile-report-place tile-report-cts tile-report-global-route tile-report-final
 .PHONY: tile-check tile-outline tile-picture tile-early
 
@@ -61,6 +61,12 @@ tile-route: tile-global-route
 	$(ORFS) route
 
 tile-final: tile-route
+	$(ORFS) finish
+
+# Setup misses left after routing are closed by threshold-voltage swaps on the
+# filled database, and the final report and GDS are then written again.
+tile-eco: tile-final
+	$(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco_vt_swap.tcl RUN_LOG_NAME_STEM=7_eco_vt_swap
 	$(ORFS) finish
 
 # =============================================================================
