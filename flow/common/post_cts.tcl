@@ -41,11 +41,11 @@ unset_case_analysis $scan_enable
 repair_design_helper
 
 # The enable must reach every scan flop and clock gate later than its clock
-# by the port's hold margin. Delay cells at the root of its tree, behind the
-# port's buffer, serve them all, where hold repair would pad each of several
-# thousand pins.
-set root [get_nets -of_objects [get_pins -filter "direction == output" -of_objects \
-  [get_cells -of_objects [get_pins -of_objects [get_nets [get_full_name $scan_enable]]]]]]
+# by the port's hold margin. Delay cells between the port and its buffer
+# serve them all, where hold repair would pad each of several thousand pins.
+# Each drives only the next one's input, because an HB cell at the root of
+# the tree broke the slew limit on 36 SE pins (run T6).
+set first [get_cells -of_objects [get_pins -of_objects [get_nets [get_full_name $scan_enable]]]]
 for {set stage 0} {$stage < 8} {incr stage} {
   set worst [lindex [find_timing_paths -path_delay min -from $scan_enable -group_path_count 1] 0]
   set slack [get_property $worst slack]
@@ -53,9 +53,10 @@ for {set stage 0} {$stage < 8} {incr stage} {
   if {$slack >= $::env(HOLD_SLACK_MARGIN)} {
     break
   }
-  insert_buffer -net $root -buffer_cell HB4xp67_ASAP7_75t_L \
+  set input [get_pins -of_objects $first -filter "direction == input"]
+  insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell HB4xp67_ASAP7_75t_L \
     -buffer_name scan_enable_delay_$stage -net_name scan_enable_delayed_$stage
-  set root [get_nets -of_objects [get_pins -of_objects [get_cells scan_enable_delay_${stage}*] -filter "direction == output"]]
+  set first [get_cells scan_enable_delay_${stage}*]
 }
 repair_timing_helper -hold
 set_case_analysis 0 $scan_enable

@@ -70,12 +70,14 @@ export PLACE_DENSITY = 0.66
 # Clock tree
 # =============================================================================
 
-# Hold is repaired 10 ps past zero, and 35 ps on paths from the inputs. Run
+# Hold is repaired 10 ps past zero, and 30 ps on paths from the inputs. Run
 # T4 repaired 10 ps everywhere and lost 22 ps of it on the halo inputs by the
 # routed SPEF. Run T5 repaired 30 ps everywhere and grew by 3,700 cells to
-# 60.6% utilization after the tree.
+# 60.6% utilization after the tree. Run T6 repaired the inputs 35 ps past
+# zero, and 11 halo inputs then missed setup by up to 9.8 ps, because their
+# 350 ps input delay leaves a narrow window between hold and setup.
 export HOLD_SLACK_MARGIN  = 10
-export INPUT_HOLD_MARGIN  = 25
+export INPUT_HOLD_MARGIN  = 20
 
 # =============================================================================
 # ECO
