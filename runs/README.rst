@@ -218,3 +218,4 @@ tiles and 21 SRAMs.
 - ``t4_tile_to_gds.rst``: run T4.
 - ``p3_top_to_route.rst``: run P3.
 - ``i1_top_grid_ir.rst``: run I1, static drop of the top's grid.
+- ``p4_top_dense_grid.rst``: run P4, stopped in detailed placement.

@@ -72,12 +72,16 @@ a: 2.0 um M8 and M9, M9 every 6.0 um, south M8 pair        21.2 / 2.83    23.4 /
 b: a and M3 straps every 2.7 um                            20.6 / 2.21    15.4 / 1.69
 e: b, SRAM straps doubled, 4-row SRAM stacks, cut pitch    15.0 / 2.15    13.9 / 1.67
 f: e, 4-row tile stacks, 8-row SRAM stacks                 15.0 / 2.11    12.0 / 1.63
-g: f, 4-row M3 to M8 stacks (committed)                    13.1 / 1.89    11.0 / 1.43
+g: f, 4-row M3 to M8 stacks                                13.1 / 1.89    11.0 / 1.43
+h: g with M3 straps every 5.4 um per net (committed)       18.7 / 2.37    19.2 / 2.07
 =========================================================  =============  =============
 
 Grid g gives 1.87% on VDD and 1.57% on VSS, inside the top's 2.5%. The worst
 VDD point is in the west band at (11, 198) um. SRAMs peak at 12.3 mV and tiles
-at 11.3 mV.
+at 11.3 mV. Its M3 straps every 1.35 um stalled the detailed placer (run P4),
+so grid h, with run P3's M3 pitch, is the one committed. It gives 2.67% on
+VDD and 2.75% on VSS, over the 2.5% share, with the worst points in the west
+band beside the output SRAMs.
 
 4 Cost and what was not checked
 ===============================
@@ -89,5 +93,5 @@ and crossings, against 8 before. The four-row stack pads block about 7 M4 and
 tracks over the tiles, against 3. Over each SRAM, M5 straps now take about
 36% of the tracks.
 
-Global routing, DRC and the antenna check were not run on grid g in this run.
-Run P5 takes it through global routing.
+Global routing, DRC and the antenna check were not run on grid g or h in this
+run. Run P5 takes grid h to GDS.
