@@ -9,6 +9,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
+# Register tree balance, unless the level's own hook has done it. The mean
+# arrival moves with it, so the SDC is read again.
+if {[info exists ::env(REGISTER_BALANCE_WINDOW)] && ![info exists ::registers_balanced]} {
+  source [file join [file dirname [info script]] balance_registers.tcl]
+  read_sdc $::env(FUNC_SDC_FILE)
+  estimate_parasitics -placement
+}
+
 # Hold delay cells
 # The platform bars the HB delay cells with its *xp* pattern. They give the
 # most hold delay for their area, so hold repair may use them from here on.

@@ -79,6 +79,11 @@ export PLACE_DENSITY = 0.66
 export HOLD_SLACK_MARGIN  = 10
 export INPUT_HOLD_MARGIN  = 20
 
+# Leaves of the register tree are delayed to within this many ps of the
+# latest leaf. Run T6's halo registers arrived 54 ps before the mean, which
+# cost their inputs that much setup.
+export REGISTER_BALANCE_WINDOW = 10
+
 # =============================================================================
 # ECO
 # =============================================================================
