@@ -200,6 +200,46 @@ run.
      -
      - 5,802
      - 41,552
+   * - T6
+     - vep_tile
+     - global route, input hold margin 35 ps
+     - +0.3
+     -
+     - +10.0
+     - 0
+     -
+     -
+     - 38,006
+   * - T6
+     - vep_tile
+     - final, routed SPEF
+     - -9.4
+     - -0.038
+     - +0.2
+     -
+     - 0 (router)
+     - 5,398
+     - 38,006
+   * - T6
+     - vep_tile
+     - sign-off
+     - -9.8
+     - -0.042
+     - +0.6
+     -
+     - passes
+     - 5,398
+     - 38,006
+   * - P4
+     - gunma_vep
+     - detailed placement, stopped after 45 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -218,4 +258,5 @@ tiles and 21 SRAMs.
 - ``t4_tile_to_gds.rst``: run T4.
 - ``p3_top_to_route.rst``: run P3.
 - ``i1_top_grid_ir.rst``: run I1, static drop of the top's grid.
+- ``t6_tile_input_margin.rst``: run T6.
 - ``p4_top_dense_grid.rst``: run P4, stopped in detailed placement.
