@@ -240,6 +240,26 @@ run.
      -
      -
      -
+   * - T8
+     - vep_tile
+     - final after ECO (18 cells to SLVT), routed SPEF
+     - +0.1
+     -
+     - -3.5
+     -
+     - 0 (router)
+     -
+     -
+   * - P5
+     - gunma_vep
+     - global route, after repair
+     - -94.1
+     - -447.8
+     - -24.0
+     - 0
+     -
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),

@@ -18,21 +18,31 @@ array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 
 ## Status
 
-The design is **not signed off**. The tile (`vep_tile`) has been taken to GDS
-and through a full `signoff run` (run T4), which passed 24 checks (DRC, LVS,
-IR drop, clocks, gate-level simulation, coverage and mutants among them) and
-failed three: hold, one port without a buffer, and the run record. The flow
-fixes for the first two are committed and a second tile run (T5) is under
-way. The top (`gunma_vep`) has been routed to GDS (run P3, on the RTL before
-commit b113f9e) and through a full `signoff run`, which failed on setup and
-hold between the top and the tiles, port-register skew, one unpowered channel
-crossing, IR drop, slew, one equivalence item and LVS; its DRC did not
-finish (`runs/p3_top_to_route.rst`).
-The links between tiles pass flat timing with room to spare. `signoff/pending`
-lists every open item with its figure.
+The design is **not signed off**. The RTL and testbench are frozen at commit
+b113f9e, with the outline of specification section 9.3: tile die 100.656 x
+99.36 um, top die 451.008 x 507.6 um.
+
+The tile's latest full `signoff run` (run T6, `runs/t6_tile_input_margin.rst`)
+passed 24 checks, DRC, LVS, equivalence, clocks, IR drop, gate-level
+simulation, coverage and mutants among them, with hold clean at every corner
+and mode. It missed setup by 9.8 ps on 11 halo inputs and the slew limit on 36
+scan-enable pins. Run T8 carries the fixes (register-tree balance, scan-enable
+delay cells ahead of the port buffer, a threshold-voltage ECO on the routed
+database) and reached its final database with setup +0.1 ps and hold -3.5 ps
+in the flow's own report; it has not been through `signoff` yet.
+
+The top was last signed off on run P3 (`runs/p3_top_to_route.rst`). Run P5
+carries its fixes (scan stitch after the tiles, register-tree balance, the
+power grid of run I1 with VDD in every channel crossing, bump sites as the
+integration notes state) and was in detailed routing when this status was
+written; its global route had no overflow but missed setup by 94 ps into tile
+scan inputs. The grid's drop on run I1's testbed is 2.67% (VDD) and 2.75%
+(VSS) against the top's 2.5% share. `signoff/pending` lists every open item
+with its figure. The last CI run (`.ci/run` with an empty HOME, clean clone of
+commit 6035505) passed every lane in 21 minutes.
 
 The targets and the measured results are listed below. Figures name the run
-behind them (`runs/`); runs T4 and P3 are from commit c9035be.
+behind them (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,24 +50,24 @@ behind them (`runs/`); runs T4 and P3 are from commit c9035be.
 | Bench, 11 runs bit-exact | BENCH PASS | all pass, about 3 s together | `signoff --only bench`, both levels |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
-| Tile size | planned 22,000 cells | 35,021 at synthesis, 38,071 routed | T4 |
+| Tile size | planned 22,000 cells | 35,021 at synthesis, 38,006 routed | T6 |
 | Top size | planned 15,000 cells of its own | 18,121 at synthesis, 29,545 after the tree | P3 |
-| Tile utilization | 57% | 57.0% routed | T4 |
+| Tile utilization | 57% | 56.8% routed | T6 |
 | Outline | fixed at RTL freeze | tile 100.656 x 99.36 um, top 451.008 x 507.6 um | T4, P3 |
 | Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
-| Routed setup WNS at SS, tile | 0 | +3.0 ps | T4 |
-| Hold at FF and in scan shift, tile | 0 | -12.0 ps (func), -141.4 ps (scan_shift, scan enable) | T4 sign-off |
+| Routed setup WNS at SS, tile | 0 | -9.8 ps (11 halo inputs) | T6 sign-off |
+| Hold at FF and in scan shift, tile | 0 | +0.6 ps, every mode and corner | T6 sign-off |
 | Tile pins at the top | within 20 ps | 645.2 to 657.7 ps at SS | P3 |
 | Tile port registers | within 15 ps of the tile's mean | -15.9 to +24.8 ps at SS | T4 |
 | SLVT share | at most 28% per level | tile 0.8%, top 0.6% | T4, P3 |
-| IR drop, tile | 0.5% | passes `signoff` ir | T4 sign-off |
-| DRC, LVS, tile | clean | pass | T4 sign-off |
+| IR drop, tile | 0.5% | passes `signoff` ir | T6 sign-off |
+| DRC, LVS, tile | clean | pass | T6 sign-off |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T4, P3 |
 | Routed setup and hold, top | 0 | setup -66.4 ps, hold -93.2 ps (func, SS), between the top and the tiles | P3 sign-off |
 | Skew through the hierarchy | 100 ps | 236.8 ps at SS (top registers to tile registers) | P3 flat timing |
 | Skew on tile-to-tile links | 100 ps | 40.4 ps at SS, 30.5 ps at FF; every link holds by at least 106 ps at FF | P3 flat timing |
 | Pin alignment | every link straight on one track | 6,600 of 6,612 | P3 |
-| IR drop, top | 2.5% | VSS 6.47%, VDD cut off in one channel crossing | P3 sign-off |
+| IR drop, top | 2.5% | VSS 6.47%, VDD cut off in one channel crossing (P3 sign-off); 2.67% and 2.75% for the committed grid on P3's database | P3 sign-off, I1 |
 | Port registers, top | within 50 ps of the mean | up to 100.8 ps | P3 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
@@ -101,8 +111,8 @@ through global placement with its constraint, macro and supply checks;
 `signoff run --early` on both levels; the project's floorplan and scan check,
 which must also fail on the unstitched floorplan; and the scan shift and
 four-state reset simulations of the stitched tile, each of which must also
-fail on a broken copy. A run of `.ci/run` with an empty HOME on commit
-f17fd88 passed every lane in about 20 minutes.
+fail on a broken copy. A run of `.ci/run` with an empty HOME on a clean clone of commit 6035505
+passed every lane in 21 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
