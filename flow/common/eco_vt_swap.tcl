@@ -1,12 +1,17 @@
 # =============================================================================
 # eco_vt_swap.tcl
-# Routed setup misses closed by threshold-voltage swaps
+# Routed timing misses closed by threshold-voltage swaps
 # =============================================================================
 
-# Run through ORFS's run target on the filled database. An SLVT cell has the
-# LVT cell's footprint and pins, so a swap needs no routing, only a new final
-# report and GDS. A cell is swapped only while its output keeps
-# ECO_HOLD_FLOOR ps of hold, so that no hold path is given up for setup.
+# Run through ORFS's run target on the filled database. The three flavors of
+# a cell share footprint and pins, so a swap needs no routing, only a new
+# final report and GDS. Setup paths are taken to ECO_SETUP_TARGET ps by LVT
+# to SLVT swaps on cells whose output keeps ECO_HOLD_FLOOR ps of hold. Hold
+# paths are then taken to ECO_HOLD_TARGET ps by swaps to the next slower
+# flavor on cells whose output keeps ECO_SETUP_FLOOR ps of setup. The targets
+# stand above zero because sign-off's own extraction read run T8 6.7 ps worse
+# in setup than the flow did, and flat timing at the top reads hold inside a
+# block a few ps worse than the block alone.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,9 +39,25 @@ utl::info FLW 960 [format "eco: before, setup %.1f ps, hold %.1f ps" [setup_slac
 # =============================================================================
 
 set block [ord::get_db_block]
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target  $::env(ECO_HOLD_TARGET)
+# Pin slacks are not brought up to date after replace_cell on their own, so
+# a worst-slack query updates the timing first.
+proc output_slack {inst kind} {
+  sta::worst_slack_cmd [expr {$kind eq "slack_min" ? "min" : "max"}]
+  set worst 1e9
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $output $kind]
+    if {$slack ne "" && $slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 set swapped 0
 for {set round 0} {$round < 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_target]
   if {[llength $ends] == 0} {
     break
   }
@@ -71,28 +92,125 @@ for {set round 0} {$round < 8} {incr round} {
     if {$clock_cell} {
       continue
     }
-    set hold 1e9
-    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-      set slack [get_property $output slack_min]
-      if {$slack ne "" && $slack ne "INF"} {
-        set hold [expr {min($hold, $slack)}]
-      }
-    }
-    if {$hold < $::env(ECO_HOLD_FLOOR)} {
+    if {[output_slack $inst slack_min] < $::env(ECO_HOLD_FLOOR)} {
       continue
     }
-    dict set candidates $inst $faster
+    dict set candidates $inst [list $master $faster]
+  }
+
+  # Swaps on one path add up, and a faster cell can also move hold paths
+  # that do not pass through it, so each swap is timed on its own and taken
+  # back if the worst hold of the block drops.
+  set kept 0
+  dict for {inst masters} $candidates {
+    lassign $masters master faster
+    set hold_before [hold_slack]
+    replace_cell $inst $faster
+    if {[hold_slack] < min($hold_before, $::env(ECO_HOLD_FLOOR))} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr kept
+    }
+  }
+  if {$kept == 0} {
+    break
+  }
+  incr swapped $kept
+  utl::info FLW 961 [format "eco: round %d, %d failing endpoints, %d cells swapped, setup %.1f ps, hold %.1f ps" \
+    $round [llength $ends] $kept [setup_slack] [hold_slack]]
+}
+
+# =============================================================================
+# Slower flavors along the failing hold paths
+# =============================================================================
+
+proc slower_master {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      return [lindex [get_lib_cells -quiet */$name] 0]
+    }
+  }
+  return ""
+}
+
+set slowed 0
+for {set round 0} {$round < 16} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_target]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set paths {}
+  foreach end $ends {
+    set cells {}
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    lappend paths $cells
+  }
+
+  # One cell a path and round, the one with the most setup to give, and
+  # never a register or a clock cell.
+  set candidates {}
+  foreach cells $paths {
+    set best ""
+    set best_setup $::env(ECO_SETUP_FLOOR)
+    foreach inst $cells {
+      if {[dict exists $candidates $inst]} {
+        set best ""
+        break
+      }
+      set master [get_property $inst ref_name]
+      set slower [slower_master $master]
+      if {$slower eq "" || [[[sta::sta_to_db_inst $inst] getMaster] isSequential]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      set clock_cell 0
+      foreach iterm [$db_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} {
+        continue
+      }
+      set setup [output_slack $inst slack_max]
+      if {$setup > $best_setup} {
+        set best $inst
+        set best_setup $setup
+        set best_master $slower
+      }
+    }
+    if {$best ne ""} {
+      dict set candidates $best $best_master
+    }
   }
   if {[dict size $candidates] == 0} {
     break
   }
-  dict for {inst faster} $candidates {
-    replace_cell $inst $faster
-    incr swapped
+  set kept 0
+  dict for {inst slower} $candidates {
+    set master [get_property $inst ref_name]
+    set setup_before [setup_slack]
+    replace_cell $inst $slower
+    if {[output_slack $inst slack_max] < $::env(ECO_SETUP_TARGET) || [setup_slack] < min($setup_before, $::env(ECO_SETUP_TARGET))} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr kept
+    }
   }
-  utl::info FLW 961 [format "eco: round %d, %d failing endpoints, %d cells swapped, setup %.1f ps, hold %.1f ps" \
-    $round [llength $ends] [dict size $candidates] [setup_slack] [hold_slack]]
+  if {$kept == 0} {
+    break
+  }
+  incr slowed $kept
+  utl::info FLW 963 [format "eco: hold round %d, %d failing endpoints, %d cells slowed, setup %.1f ps, hold %.1f ps" \
+    $round [llength $ends] $kept [setup_slack] [hold_slack]]
 }
+set swapped [expr {$swapped + $slowed}]
 
 utl::info FLW 962 [format "eco: after, %d cells swapped, setup %.1f ps, hold %.1f ps" $swapped [setup_slack] [hold_slack]]
 if {$swapped > 0} {

@@ -88,6 +88,11 @@ export REGISTER_BALANCE_WINDOW = 10
 # ECO
 # =============================================================================
 
-# A cell on a failing setup path is swapped to SLVT only while its output
-# keeps this many ps of hold at FF.
-export ECO_HOLD_FLOOR = 15
+# Setup is swapped to 10 ps past zero by LVT to SLVT swaps, on cells whose
+# output keeps 15 ps of hold at FF. Hold is then taken to 8 ps past zero by
+# swaps to the next slower flavor, on cells whose output keeps 40 ps of setup
+# at SS.
+export ECO_SETUP_TARGET = 10
+export ECO_HOLD_FLOOR   = 15
+export ECO_HOLD_TARGET  = 8
+export ECO_SETUP_FLOOR  = 40
