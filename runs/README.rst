@@ -260,6 +260,56 @@ run.
      -
      -
      -
+   * - T9
+     - vep_tile
+     - global route
+     - -2.6
+     - -0.005
+     - +8.8
+     - 0
+     -
+     -
+     -
+   * - T9
+     - vep_tile
+     - final after ECO (129 cells to SLVT, 29 slower), routed SPEF
+     - +0.8
+     -
+     - +5.0
+     -
+     - 0 (router)
+     -
+     - 38,377
+   * - T9
+     - vep_tile
+     - sign-off
+     - +3.3
+     -
+     - +5.4
+     -
+     - passes
+     - 5,430
+     - 38,377
+   * - P6
+     - gunma_vep
+     - clock tree, placement estimate
+     - -38.8
+     - -4.108
+     - -1.1
+     -
+     -
+     - 170,610
+     - 30,640
+   * - P6
+     - gunma_vep
+     - global route, after repair
+     - -128.5
+     - -5.060
+     - -26.0
+     - 0
+     -
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -280,3 +330,6 @@ tiles and 21 SRAMs.
 - ``i1_top_grid_ir.rst``: run I1, static drop of the top's grid.
 - ``t6_tile_input_margin.rst``: run T6.
 - ``p4_top_dense_grid.rst``: run P4, stopped in detailed placement.
+- ``p5_top_grid_h.rst``: run P5, lost with the build machine in routing.
+- ``t9_tile_eco.rst``: runs T8 and T9, register balance and the routed ECO.
+- ``p6_top_tile_t9.rst``: run P6, the top on run T9's views.

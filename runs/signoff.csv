@@ -1,15 +1,15 @@
 name,figure,value
 vep_tile,bench_cells_per_8_cycles,16
 vep_tile,bench_cycles,1404
-vep_tile,cell_area_um2,5398.42
+vep_tile,cell_area_um2,5429.88
 vep_tile,core_area_um2,9573.81
 vep_tile,die_area_um2,10001.2
 vep_tile,excepted_endpoints,0
 vep_tile,exceptions,1
-vep_tile,hold_slack_ns,0.000612
+vep_tile,hold_slack_ns,0.005418
 vep_tile,period_ns,1
-vep_tile,power_mw,14.1815
-vep_tile,setup_slack_ns,-0.009795
+vep_tile,power_mw,14.2711
+vep_tile,setup_slack_ns,0.003277
 vep_tile,synth_cells,35021
 vep_tile,timed_endpoints,23970
-vep_tile,wire_length_um,213085
+vep_tile,wire_length_um,214238
