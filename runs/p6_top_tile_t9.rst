@@ -42,7 +42,10 @@ Global route                   setup -128.5 ps (TNS -5.06 ns),
                                hold -26.0 ps (TNS -1.56 ns)
 =============================  ======================================
 
-Detailed routing was running when this record was written.
+Detailed routing ended with no violations, and the final stage wrote the
+database and GDS. The final report, with the extracted SPEF, reads setup
+-187.1 ps (TNS -7.14 ns) at SS and hold -103.6 ps (TNS -32.8 ns). P6 has not
+been through ``signoff`` or the project's own checks.
 
 3 Diagnosis
 ===========

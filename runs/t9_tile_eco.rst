@@ -85,7 +85,9 @@ mutants among them. It failed these:
                        hold7532/Y 0.3436 ns (at most 0.32)
     FAIL  slack        fail pending/*: nothing fails under the pending row vep_tile:slack: remove the row
 
-The pending row for slack is removed. ``hold7532`` is an HB4 delay cell
+The pending row for slack is removed, and a second ``signoff run`` on the
+same database ends SIGNOFF OPEN with 25 checks passed and only electrical
+open. ``hold7532`` is an HB4 delay cell
 that hold repair put between ``east_own_in[22]`` and its input buffer
 ``input63``, and it drives that buffer's input alone. The scan-enable slew
 misses of run T6 are gone.
