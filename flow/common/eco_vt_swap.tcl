@@ -6,9 +6,10 @@
 # Run through ORFS's run target on the filled database. The three flavors of
 # a cell share footprint and pins, so a swap needs no routing, only a new
 # final report and GDS. Setup paths are taken to ECO_SETUP_TARGET ps by LVT
-# to SLVT swaps on cells whose output keeps ECO_HOLD_FLOOR ps of hold. Hold
-# paths are then taken to ECO_HOLD_TARGET ps by swaps to the next slower
-# flavor on cells whose output keeps ECO_SETUP_FLOOR ps of setup. The targets
+# to SLVT swaps on cells whose output keeps ECO_HOLD_FLOOR ps of hold. Pins
+# over the slew limit then get a faster driver. Hold paths are last taken to
+# ECO_HOLD_TARGET ps by swaps to the next slower flavor on cells whose output
+# keeps ECO_SETUP_FLOOR ps of setup. The targets
 # stand above zero because sign-off's own extraction read run T8 6.7 ps worse
 # in setup than the flow did, and flat timing at the top reads hold inside a
 # block a few ps worse than the block alone.
@@ -121,6 +122,85 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # =============================================================================
+# Faster drivers of pins over the slew limit
+# =============================================================================
+
+# Run T9 left one hold delay cell (HB4xp67) driving a halo input buffer at
+# 354 ps against the library's 320 ps. The driver of every such pin takes the
+# next faster flavor. The hold that this costs is given back by the hold
+# swaps below, which never take a slew violation in return.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  if {[dict size $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+    utl::error FLW 964 "eco: no slew violator read, [sta::max_slew_violation_count] counted"
+  }
+  return [dict keys $pins]
+}
+
+proc faster_master {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      return [lindex [get_lib_cells -quiet */$name] 0]
+    }
+  }
+  return ""
+}
+
+set slew_fixed {}
+for {set round 0} {$round < 4} {incr round} {
+  set pins [slew_violators]
+  if {[llength $pins] == 0} {
+    break
+  }
+  set drivers {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver [get_cells -of_objects $pin]
+    } else {
+      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    }
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set kept 0
+  dict for {name inst} $drivers {
+    set master [get_property $inst ref_name]
+    set faster [faster_master $master]
+    if {$faster eq ""} {
+      continue
+    }
+    set count_before [sta::max_slew_violation_count]
+    replace_cell $inst $faster
+    if {[sta::max_slew_violation_count] >= $count_before} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      lappend slew_fixed $name
+      incr kept
+    }
+  }
+  utl::info FLW 965 [format "eco: slew round %d, %d pins over the limit, %d drivers swapped, setup %.1f ps, hold %.1f ps" \
+    $round [llength $pins] $kept [setup_slack] [hold_slack]]
+  if {$kept == 0} {
+    break
+  }
+  incr swapped $kept
+}
+
+# =============================================================================
 # Slower flavors along the failing hold paths
 # =============================================================================
 
@@ -175,7 +255,7 @@ for {set round 0} {$round < 16} {incr round} {
           set clock_cell 1
         }
       }
-      if {$clock_cell} {
+      if {$clock_cell || [lsearch -exact $slew_fixed [get_full_name $inst]] >= 0} {
         continue
       }
       set setup [output_slack $inst slack_max]
@@ -196,8 +276,10 @@ for {set round 0} {$round < 16} {incr round} {
   dict for {inst slower} $candidates {
     set master [get_property $inst ref_name]
     set setup_before [setup_slack]
+    set slew_before [sta::max_slew_violation_count]
     replace_cell $inst $slower
-    if {[output_slack $inst slack_max] < $::env(ECO_SETUP_TARGET) || [setup_slack] < min($setup_before, $::env(ECO_SETUP_TARGET))} {
+    if {[output_slack $inst slack_max] < $::env(ECO_SETUP_TARGET) || [setup_slack] < min($setup_before, $::env(ECO_SETUP_TARGET))
+        || [sta::max_slew_violation_count] > $slew_before} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
     } else {
       incr kept
@@ -212,7 +294,8 @@ for {set round 0} {$round < 16} {incr round} {
 }
 set swapped [expr {$swapped + $slowed}]
 
-utl::info FLW 962 [format "eco: after, %d cells swapped, setup %.1f ps, hold %.1f ps" $swapped [setup_slack] [hold_slack]]
+utl::info FLW 962 [format "eco: after, %d cells swapped, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  $swapped [setup_slack] [hold_slack] [sta::max_slew_violation_count]]
 if {$swapped > 0} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

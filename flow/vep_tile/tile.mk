@@ -64,10 +64,15 @@ tile-final: tile-route
 	$(ORFS) finish
 
 # Setup misses left after routing are closed by threshold-voltage swaps on the
-# filled database, and the final report and GDS are then written again.
+# filled database, and the final report and GDS are then written again. The
+# swaps change the database they read, so they run once for each routing.
+TILE_ECO_DONE = $(TILE_RESULTS)/7_eco.done
 tile-eco: tile-final
-	$(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco_vt_swap.tcl RUN_LOG_NAME_STEM=7_eco_vt_swap
-	$(ORFS) finish
+	if [ ! -f $(TILE_ECO_DONE) ] || [ $(TILE_RESULTS)/5_route.odb -nt $(TILE_ECO_DONE) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco_vt_swap.tcl RUN_LOG_NAME_STEM=7_eco_vt_swap && \
+	  $(ORFS) finish && \
+	  touch $(TILE_ECO_DONE); \
+	fi
 
 # =============================================================================
 # Reports
