@@ -310,6 +310,56 @@ run.
      -
      -
      -
+   * - P6
+     - gunma_vep
+     - final, routed SPEF
+     - -187.1
+     - -7.140
+     - -103.6
+     -
+     - 0 (router)
+     -
+     -
+   * - T10
+     - vep_tile
+     - final after ECO (T9's swaps and one slew driver to SLVT), routed SPEF
+     - +10.0
+     - 0
+     - +5.4
+     -
+     - 0 (router)
+     -
+     - 38,377
+   * - T10
+     - vep_tile
+     - sign-off, SIGNOFF PASS
+     - +3.3
+     -
+     - +5.4
+     -
+     - passes
+     - 5,430
+     - 38,377
+   * - P7
+     - gunma_vep
+     - clock tree, placement estimate
+     - -33.7
+     - -0.034
+     - +6.1
+     -
+     -
+     - 170,684
+     - 31,456
+   * - P7
+     - gunma_vep
+     - global route, after repair
+     - -13.7
+     - -0.014
+     - -48.1
+     - 0
+     -
+     - 170,776
+     - 32,623
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -333,3 +383,6 @@ tiles and 21 SRAMs.
 - ``p5_top_grid_h.rst``: run P5, lost with the build machine in routing.
 - ``t9_tile_eco.rst``: runs T8 and T9, register balance and the routed ECO.
 - ``p6_top_tile_t9.rst``: run P6, the top on run T9's views.
+- ``t10_tile_slew_eco.rst``: run T10, the tile signed off after the slew ECO.
+- ``p7_top_clock_root.rst``: run P7, the top with the tile tree rooted near
+  the clock port.

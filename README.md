@@ -22,11 +22,12 @@ The design is **not signed off**. The RTL and testbench are frozen at commit
 b113f9e, with the outline of specification section 9.3: tile die 100.656 x
 99.36 um, top die 451.008 x 507.6 um.
 
-The tile's latest full `signoff run` (run T9, `runs/t9_tile_eco.rst`) ends
-SIGNOFF OPEN: 25 checks pass, setup (+3.3 ps) and hold (+5.4 ps) at every
-mode and corner, DRC, LVS, equivalence, clocks, IR drop, gate-level
-simulation, coverage and mutants among them. The one open item is the slew
-limit on two pins of one halo input (354.2 ps against 320 ps).
+The tile is signed off: its latest full `signoff run` (run T10,
+`runs/t10_tile_slew_eco.rst`) ends SIGNOFF PASS, with setup +3.3 ps and hold
++5.4 ps at every mode and corner, and DRC, LVS, equivalence, clocks, slew,
+IR drop, gate-level simulation, coverage and mutants among its 27 passed
+checks. The project's own checks on the tile (floorplan, scan shift, reset)
+pass on the same database.
 
 The top was last through `signoff` on run P3 (`runs/p3_top_to_route.rst`).
 Run P6 (`runs/p6_top_tile_t9.rst`) took the top to a routed database and GDS
@@ -48,19 +49,19 @@ behind them (`runs/`).
 | Bench, 11 runs bit-exact | BENCH PASS | all pass, about 3 s together | `signoff --only bench`, both levels |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
-| Tile size | planned 22,000 cells | 35,021 at synthesis, 38,377 routed | T9 |
+| Tile size | planned 22,000 cells | 35,021 at synthesis, 38,377 routed | T10 |
 | Top size | planned 15,000 cells of its own | 18,121 at synthesis, 29,545 after the tree | P3 |
-| Tile utilization | 57% | 57.1% routed | T9 |
+| Tile utilization | 57% | 57.1% routed | T10 |
 | Outline | fixed at RTL freeze | tile 100.656 x 99.36 um, top 451.008 x 507.6 um | T4, P3 |
 | Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
-| Routed setup WNS at SS, tile | 0 | +3.3 ps | T9 sign-off |
-| Hold at FF and in scan shift, tile | 0 | +5.4 ps, every mode and corner | T9 sign-off |
+| Routed setup WNS at SS, tile | 0 | +3.3 ps | T10 sign-off |
+| Hold at FF and in scan shift, tile | 0 | +5.4 ps, every mode and corner | T10 sign-off |
 | Tile pins at the top | within 20 ps | 645.2 to 657.7 ps at SS | P3 |
 | Tile port registers | within 15 ps of the tile's mean | -15.9 to +24.8 ps at SS | T4 |
-| SLVT share | at most 28% per level | tile 0.8%, top 0.6% | T4, P3 |
-| IR drop, tile | 0.5% | 0.26% | T9 sign-off |
-| DRC, LVS, tile | clean | pass | T9 sign-off |
-| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T4, P3 |
+| SLVT share | at most 28% per level | tile 1.0%, top 0.6% | T10, P3 |
+| IR drop, tile | 0.5% | 0.26% | T10 sign-off |
+| DRC, LVS, tile | clean | pass | T10 sign-off |
+| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P3 |
 | Routed setup and hold, top | 0 | setup -66.4 ps, hold -93.2 ps (func, SS), between the top and the tiles (P3 sign-off); setup -187.1 ps, hold -103.6 ps in the flow's final report (P6) | P3 sign-off, P6 |
 | Skew through the hierarchy | 100 ps | 236.8 ps at SS (top registers to tile registers) | P3 flat timing |
 | Skew on tile-to-tile links | 100 ps | 40.4 ps at SS, 30.5 ps at FF; every link holds by at least 106 ps at FF | P3 flat timing |
