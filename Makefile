@@ -84,7 +84,7 @@ tile-handoff:
 	cd $(TILE_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/vep_tile/
 
 top-handoff: tile-handoff
-	$(MAKE) -f flow/gunma_vep/top.mk top-final TILE_VIEWS=$(HANDOFF)/vep_tile
+	$(MAKE) -f flow/gunma_vep/top.mk top-eco TILE_VIEWS=$(HANDOFF)/vep_tile
 	$(call views,$(CURDIR)/flow/gunma_vep/config.mk,$(TOP_FINAL)/6_final.odb,$(HANDOFF)/gunma_vep,$(abspath $(BUILD))/views_work_top,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/gunma_vep_func.sdc TILE_VIEWS=$(HANDOFF)/vep_tile CLOCK_TREE_BUILT=1 SPEF_FILE=$(TOP_FINAL)/6_final.spef)
 	cd $(TOP_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/gunma_vep/
 

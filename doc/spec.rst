@@ -950,20 +950,40 @@ mean. The tiles have a tree of their own, built after the register tree:
 Level                  Placement and load
 =====================  ==========================================================
 Driver                 Beside the clock port, on the port's net
-Root                   Middle crossing of the array
-Quadrant (4)           Middle crossing of each 2 x 2 group of tiles
+Root                   Crossing (1, 1), the crossing nearest the clock port
+Quadrant (4)           The four middle crossings (1, 1), (1, 2), (2, 1), (2, 2)
 Leaf (16)              Crossing at the tile's south-west corner, 10 um from its pin
 =====================  ==========================================================
 
-The root lies Px + Py from every quadrant buffer, where Px and Py are the tile
-pitches, and each quadrant buffer lies 0, Px, Py or Px + Py from its four
-leaves. Repeaters break the long branches. The difference is then trimmed by
-delay cells ahead of the early leaves until the 16 tile pins lie within 18 ps
-of each other at SS. Last, the tile tree and the register tree are aligned:
-delay is added ahead of whichever tree is early until the mean tile pin leads
-the mean of the top's registers by the tile's insertion delay, within 10 ps.
-The insertion delay is the mean of the earliest and latest internal clock
-paths of the tile's slow view.
+Crossing (r, c) is the crossing at the south-west corner of tile (r, c). The
+clock port sits in the south-west corner, so the longest path runs from the
+port to the root, on to the quadrant buffer at (2, 2) and to the leaf of tile
+(3, 3): 264 + 213 + 213 = 690 um. A root in the middle crossing with each
+quadrant buffer in its own quadrant's middle gives 903 um. A trial of both
+trees on the placed top of run P7, with the placed tile's views, measured the
+tile pins at 697 ps and 855 ps at SS after the trim.
+Repeaters break the long branches. The difference is then trimmed by delay
+cells ahead of the early leaves until the 16 tile pins lie within 18 ps of
+each other at SS.
+
+Last, the tile tree and the register tree are aligned: delay is added ahead
+of whichever tree is early until the mean tile pin leads the mean of the
+top's registers by the tile's insertion delay less 40 ps, within 10 ps. The
+insertion delay is the mean of the earliest and latest internal clock paths
+of the tile's slow view. The 40 ps lead of the top's registers gives setup to
+the paths into the tiles and hold to the paths out of them, which run P6
+missed by 128 ps and 26 ps at global route. The skew through the hierarchy
+then stays within
+
+::
+
+    40 + 20 (top registers around their mean) + 15 (tile port flops) = 75 ps
+
+Routing moves the trees against each other (by up to 80 ps in run P6), so
+after routing the cells that all tiles or all top registers share are
+swapped between flavors on the extracted parasitics, keeping each swap that
+raises the worse of the worst setup and hold slack, while the lead stays
+within 60 ps, which keeps the skew through the hierarchy within 95 ps.
 
 11 Timing budgets
 =================

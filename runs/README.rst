@@ -360,6 +360,16 @@ run.
      -
      - 170,776
      - 32,623
+   * - P7
+     - gunma_vep
+     - final after both ECOs, routed SPEF
+     - -13.1
+     - -0.109
+     - -25.8
+     -
+     - 0 (router)
+     - 170,776
+     - 32,623
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),

@@ -113,6 +113,20 @@ export POST_GLOBAL_PLACE_TCL         =
 export PRE_CTS_TCL  = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
+# Crossings (row, column) of the tile tree's root and quadrant buffers
+export TILE_CLOCK_ROOT      ?= 1 1
+export TILE_CLOCK_QUADRANTS ?= 1 1  1 2  2 1  2 2
+
+# The top's registers lead the tile registers by 40 ps. In run P6 the paths
+# into the tiles missed setup by up to 128 ps at global route and the paths
+# out of them hold by 26 ps, and the lead moves both toward zero. With the
+# spread of either tree it stays inside the 100 ps of skew through the
+# hierarchy.
+export CLOCK_ALIGN_OFFSET = 40
+
+# Hold is repaired to 10 ps past zero, as in the tile.
+export HOLD_SLACK_MARGIN = 10
+
 # Leaves of the register tree are delayed to within this many ps of the
 # latest leaf, which keeps the port registers inside the 50 ps that sign-off
 # allows around the mean. A window of 35 ps left them 54 ps from the mean on
@@ -124,3 +138,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# The register tree may move up to 60 ps against the tile pins on the routed
+# parasitics, which with the spread of either tree stays inside the 100 ps of
+# skew through the hierarchy. The flavor swaps then use the tile's targets.
+export ECO_ALIGN_LIMIT  = 60
+export ECO_SETUP_TARGET = 10
+export ECO_HOLD_FLOOR   = 15
+export ECO_HOLD_TARGET  = 8
+export ECO_SETUP_FLOOR  = 40

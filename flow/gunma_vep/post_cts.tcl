@@ -12,10 +12,15 @@ set db    [ord::get_db]
 
 # The channel crossings are the only rows inside the array. Each tile's
 # leaf buffer stands in the crossing at its south-west corner, a few um from
-# its clock pin. A root in the middle crossing drives one buffer in the
-# middle crossing of each quadrant, every one of them Px + Py away, and each
-# of those drives its quadrant's four leaves. The leaves lie 0, Px, Py or
-# Px + Py from their quadrant buffer, and the trim below evens that out.
+# its clock pin. A root drives one buffer for each quadrant of four tiles,
+# and each of those drives its quadrant's four leaves. TILE_CLOCK_ROOT names
+# the root's crossing (row, column) and TILE_CLOCK_QUADRANTS those of the
+# quadrant buffers, south-west quadrant first. The root at crossing (1, 1),
+# nearest the clock port in the south-west corner, with the quadrant buffers
+# at the four middle crossings, gives a longest path of 690 um from the port
+# against 903 um for a root in the middle of the array with each quadrant
+# buffer in its own quadrant's middle (run P6). The trim below evens out the
+# shorter paths.
 set tile_master [$db findMaster vep_tile]
 set tile_width  [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
@@ -49,7 +54,7 @@ set port_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set port_location [list [ord::dbu_to_microns [$port_box xMin]] 2.16]
 set trunk [clock_buffer tile_clock_driver BUFx16f_ASAP7_75t_L $port_location $port_net]
-set root  [clock_buffer tile_clock_root BUFx16f_ASAP7_75t_L [crossing 2 2] $trunk]
+set root  [clock_buffer tile_clock_root BUFx16f_ASAP7_75t_L [crossing {*}$::env(TILE_CLOCK_ROOT)] $trunk]
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -62,10 +67,13 @@ foreach inst [$block getInsts] {
 if {[dict size $tiles] != 16} {
   utl::error FLW 933 "post_cts: [dict size $tiles] tiles found, 16 expected"
 }
+set quadrant_crossings $::env(TILE_CLOCK_QUADRANTS)
 foreach quadrant_row {0 1} {
   foreach quadrant_column {0 1} {
     set name tile_clock_quadrant_${quadrant_row}_${quadrant_column}
-    set quadrant [clock_buffer $name BUFx12f_ASAP7_75t_L [crossing [expr {2 * $quadrant_row + 1}] [expr {2 * $quadrant_column + 1}]] $root]
+    set quadrant_crossing [lrange $quadrant_crossings 0 1]
+    set quadrant_crossings [lrange $quadrant_crossings 2 end]
+    set quadrant [clock_buffer $name BUFx12f_ASAP7_75t_L [crossing {*}$quadrant_crossing] $root]
     foreach row [list [expr {2 * $quadrant_row}] [expr {2 * $quadrant_row + 1}]] {
       foreach column [list [expr {2 * $quadrant_column}] [expr {2 * $quadrant_column + 1}]] {
         set leaf [clock_buffer tile_clock_leaf_${row}_${column} BUFx4f_ASAP7_75t_L [crossing $row $column] $quadrant]
@@ -164,13 +172,18 @@ regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("(
 regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late
 set insertion [expr {($early + $late) / 2.0}]
 
+# The top's registers may lead the tile registers by CLOCK_ALIGN_OFFSET ps.
+# That gives setup to the paths into the tiles and hold to the paths out of
+# them, where hold repair has room on the top's side.
+set offset [expr {[info exists ::env(CLOCK_ALIGN_OFFSET)] ? $::env(CLOCK_ALIGN_OFFSET) : 0}]
+
 for {set round 0} {$round < 12} {incr round} {
   set latencies [dict values [tile_latencies]]
   set tiles [expr {[tcl::mathop::+ {*}$latencies] / 16.0}]
   set registers [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
-  set gap [expr {$registers - $insertion - $tiles}]
-  utl::info FLW 936 [format "post_cts: align round %d, tile pins %.1f ps, registers %.1f ps, insertion %.1f ps, gap %+.1f ps" \
-    $round $tiles $registers $insertion $gap]
+  set gap [expr {$registers - $insertion - $tiles + $offset}]
+  utl::info FLW 936 [format "post_cts: align round %d, tile pins %.1f ps, registers %.1f ps, insertion %.1f ps, offset %.1f ps, gap %+.1f ps" \
+    $round $tiles $registers $insertion $offset $gap]
   if {abs($gap) <= 10} {
     break
   }

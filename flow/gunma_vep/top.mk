@@ -21,7 +21,7 @@ ORFS = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-eco
 .PHONY: top-report-global-place top-report-place top-report-cts top-report-global-route top-report-final
 .PHONY: top-early top-check top-check-bad top-image top-clean
 
@@ -48,6 +48,19 @@ top-route: top-global-route
 
 top-final: top-route
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+
+# Routing moves the tile tree against the register tree, so the two are
+# aligned again on the extracted SPEF before the last misses are closed by
+# flavor swaps, and the final report and GDS are then written again.
+# The swaps change the database they read, so they run once for each routing.
+TOP_ECO_DONE = $(TOP_RESULTS)/7_eco.done
+top-eco: top-final
+	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE) ]; then \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_align.tcl RUN_LOG_NAME_STEM=7_eco_clock_align && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/eco_vt_swap.tcl RUN_LOG_NAME_STEM=7_eco_vt_swap && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \
+	  touch $(TOP_ECO_DONE); \
+	fi
 
 # Stage figures: timing at SS and FF, cells, SLVT share
 STAGE_REPORT = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/stage_report.tcl

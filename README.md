@@ -10,9 +10,9 @@ hardened tile (`vep_tile`, one strip column each) sit in a 4x4 serpentine
 array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 1,024-bit AXI4-Stream ports. The cluster computes 16 cells per 8 cycles.
 
-![Top after its clock tree](runs/img/gunma_vep_p3.png)
+![Top after routing](runs/img/gunma_vep_p7.png)
 
-*The top after its clock tree (run P3 in `runs/`), 451.0 x 507.6 um: 16 tiles
+*The routed top (run P7 in `runs/`), 451.0 x 507.6 um: 16 tiles
 (blue), 21 SRAMs (orange), the north-east keep-out (green) and the top's cells
 (grey) in the bands and channel crossings.*
 
@@ -29,13 +29,16 @@ IR drop, gate-level simulation, coverage and mutants among its 27 passed
 checks. The project's own checks on the tile (floorplan, scan shift, reset)
 pass on the same database.
 
-The top was last through `signoff` on run P3 (`runs/p3_top_to_route.rst`).
-Run P6 (`runs/p6_top_tile_t9.rst`) took the top to a routed database and GDS
-on run T9's views, with no routing violations, but misses timing in the
-flow's final report (setup -187.1 ps, hold -103.6 ps), because the tile tree
-and the register tree share only the clock port and the 5% derates act on
-their whole latency. P6 has not been through `signoff` or the project's own
-checks. The grid's drop on run I1's testbed is 2.67% (VDD) and 2.75% (VSS)
+The top was last through `signoff` in full on run P3
+(`runs/p3_top_to_route.rst`). Run P7 (`runs/p7_top_clock_root.rst`) took
+the top to a routed database and GDS on run T10's views, with no routing
+violations. Its tile tree is rooted at the crossing nearest the clock port,
+the top's registers lead the tiles by 40 ps, and two ECO stages on the
+routed database align the trees again and swap flavors. The flow's final
+report reads setup -13.1 ps and hold -25.8 ps (P6: -187.1 ps and -103.6
+ps). The hold misses lie on the tile result paths into the collection
+registers and need hold cells placed by an ECO. The tile pins end 37.5 ps
+apart against the plan's 20 ps. The grid's drop on run I1's testbed is 2.67% (VDD) and 2.75% (VSS)
 against the top's 2.5% share. `signoff/pending` lists every open item with
 its figure. The last CI run (`.ci/run` with an empty HOME, clean clone of
 commit 6035505) passed every lane in 21 minutes.
@@ -56,13 +59,13 @@ behind them (`runs/`).
 | Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
 | Routed setup WNS at SS, tile | 0 | +3.3 ps | T10 sign-off |
 | Hold at FF and in scan shift, tile | 0 | +5.4 ps, every mode and corner | T10 sign-off |
-| Tile pins at the top | within 20 ps | 645.2 to 657.7 ps at SS | P3 |
+| Tile pins at the top | within 20 ps | 37.5 ps apart at SS after routing (457.5 ps mean) | P7 |
 | Tile port registers | within 15 ps of the tile's mean | -15.9 to +24.8 ps at SS | T4 |
 | SLVT share | at most 28% per level | tile 1.0%, top 0.6% | T10, P3 |
 | IR drop, tile | 0.5% | 0.26% | T10 sign-off |
 | DRC, LVS, tile | clean | pass | T10 sign-off |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P3 |
-| Routed setup and hold, top | 0 | setup -66.4 ps, hold -93.2 ps (func, SS), between the top and the tiles (P3 sign-off); setup -187.1 ps, hold -103.6 ps in the flow's final report (P6) | P3 sign-off, P6 |
+| Routed setup and hold, top | 0 | setup -66.4 ps, hold -93.2 ps (func, SS), between the top and the tiles (P3 sign-off); setup -13.1 ps, hold -25.8 ps in the flow's final report (P7) | P3 sign-off, P7 |
 | Skew through the hierarchy | 100 ps | 236.8 ps at SS (top registers to tile registers) | P3 flat timing |
 | Skew on tile-to-tile links | 100 ps | 40.4 ps at SS, 30.5 ps at FF; every link holds by at least 106 ps at FF | P3 flat timing |
 | Pin alignment | every link straight on one track | 6,600 of 6,612 | P3 |
@@ -84,9 +87,14 @@ Known weaknesses:
 - Back-to-back strips start without a drain only while the input FIFO holds
   9 rows of the next strip; it holds at most 10 waiting rows, so the margin
   is one row (specification, section 5.3).
-- The top's clock tree aligns the tile pins by delaying the register tree by
-  about 290 ps, so paths between the top and a tile carry on-chip variation on
-  about 650 ps of unshared clock path (`runs/c1_top_clock_tree.rst`).
+- The top's clock tree reaches the tile pins at about 460 ps and the top's
+  registers at about 740 ps at SS, with only the port's repeaters shared, so
+  paths between the top and a tile carry on-chip variation on that much
+  unshared clock path (`runs/p7_top_clock_root.rst`).
+- The clock tree stage times the tile tree's long nets with M5's wire
+  resistance and capacitance, and routing made the tree 72 ps faster and
+  spread the tile pins from 17 to 51 ps (run P7). The ECO recovers part of
+  it on the routed database.
 - Two of the tile's 891 port registers lie outside the 15 ps that the
   specification allows each tile (+24.8 ps and -15.9 ps at SS); `signoff`'s
   own bound of 30 ps passes.
