@@ -370,6 +370,16 @@ run.
      - 0 (router)
      - 170,776
      - 32,623
+   * - P7
+     - gunma_vep
+     - sign-off, all but drc
+     - -19.0
+     -
+     - -25.8
+     -
+     - not run
+     - 4,495 own
+     - 32,586
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),

@@ -157,7 +157,74 @@ data paths hold no cell that the top owns but the capture register, so they
 need hold delay cells on the top's side, which is an ECO with placement and
 incremental routing that the project does not have yet.
 
-6 What follows
+A trial on a copy of the database let the alignment move whole levels of
+the trees as well (the four quadrant buffers, the sixteen leaves, the first
+buffers of the register tree). It kept one move and raised hold from -25.8
+to -24.0 ps, with setup at -13.8 ps, and was not taken into the flow.
+
+6 Sign-off
+==========
+
+``signoff run`` on P7 ran every check but drc, which at the top checks 469
+windows of 10 um and would take about 14 hours at run P3's rate:
+
+::
+
+    SIGNOFF FAIL gunma_vep (not signed off): 21 passed; failed: equiv, grid; open: ir, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Equivalence and the grid pass, and failed only because their pending rows
+from run P3 were still listed. The open items are listed below.
+
+=============  ==============================================================
+Check          P7 figure
+=============  ==============================================================
+slack          setup -19.0 ps at SS (m_axis_tready into stream_out, 34
+               endpoints), hold -25.8 ps at FF and -8.0 ps at TT (tile
+               result slices into collect, 199 endpoints at FF)
+clocks         clock slew 93.0 ps at TT against 60 ps on 53 of 5,136 clock
+               pins of stream_out; the port registers pass
+ir             VDD 2.74%, VSS 2.82% against 2.5%, in the south band
+electrical     31 pins over the slew limit at SS (collect/capture_gate SE at
+               496.4 ps), one pin 0.7 fF over its capacitance limit
+lvs            vep_tile is not drawn as in its library; the cell in the top's
+               GDS has the same shape and instance counts and box as the
+               hand-off GDS, and the difference is not found yet
+record         no row in runs/signoff.csv before this run
+=============  ==============================================================
+
+The power on the workload is 426.5 mW, the cluster's 16 tiles at 14.27 mW
+each included.
+
+A second run with ``--record`` wrote the top's first rows to
+``runs/signoff.csv`` and gave the same figures. The rows for equivalence,
+the grid and the record have since been removed from ``signoff/pending``.
+
+The project's own checks on P7 read as follows.
+
+=======================  ====================================================
+Check                    P7 result
+=======================  ====================================================
+Floorplan, layers, SLVT  pass, SLVT 2.3% of 32,586 cells
+Pin alignment            fail, the same 12 of 6,612 nets as in run P3
+Flat timing              fail: setup -121.9 ps at SS in func (415 endpoints),
+                         hold -34.7 ps at FF in both modes (340 endpoints)
+Link and hierarchy skew  pass: hierarchy 71.3 ps at SS and 54.7 ps at FF,
+                         links at most 50.6 ps, every link's hold at least
+                         +116.6 ps at FF
+Scan shift               pass, 8 chains of 9,734 to 9,738 flops
+Four-state reset         pass
+Broken inputs            pin alignment, flat timing, link skew fail as they
+                         must
+=======================  ====================================================
+
+The worst flat setup path is not seen by the top's block-level timing. One
+INVx4 in ``configuration`` drives the configuration inputs of all four tiles
+of row 0 over 87 fF, and flat timing puts about 485 ps on the net to tile
+(0, 3), more than the tile's Liberty view gives for the same pin. The net
+needs buffering in the top, and the top's repair needs a wire-length limit
+that catches it.
+
+8 What follows
 ==============
 
 - Hold delay cells on the tile result paths into ``collect``, placed and
@@ -165,4 +232,6 @@ incremental routing that the project does not have yet.
 - The tile tree's long nets timed at the clock tree stage with the wire
   resistance and capacitance that their routed layers give, so that the
   trim and the alignment hold after routing.
-- ``signoff run`` on P7, and the project's own checks.
+- Buffering of the configuration nets that fan out over a tile row.
+- The clock slew of stream_out's registers, the slew on the collection
+  clock gate's scan enable, and the grid in the south band.

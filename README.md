@@ -29,19 +29,24 @@ IR drop, gate-level simulation, coverage and mutants among its 27 passed
 checks. The project's own checks on the tile (floorplan, scan shift, reset)
 pass on the same database.
 
-The top was last through `signoff` in full on run P3
-(`runs/p3_top_to_route.rst`). Run P7 (`runs/p7_top_clock_root.rst`) took
-the top to a routed database and GDS on run T10's views, with no routing
-violations. Its tile tree is rooted at the crossing nearest the clock port,
-the top's registers lead the tiles by 40 ps, and two ECO stages on the
-routed database align the trees again and swap flavors. The flow's final
-report reads setup -13.1 ps and hold -25.8 ps (P6: -187.1 ps and -103.6
-ps). The hold misses lie on the tile result paths into the collection
-registers and need hold cells placed by an ECO. The tile pins end 37.5 ps
-apart against the plan's 20 ps. The grid's drop on run I1's testbed is 2.67% (VDD) and 2.75% (VSS)
-against the top's 2.5% share. `signoff/pending` lists every open item with
-its figure. The last CI run (`.ci/run` with an empty HOME, clean clone of
-commit 6035505) passed every lane in 21 minutes.
+Run P7 (`runs/p7_top_clock_root.rst`) took the top to a routed database and
+GDS on run T10's views, with no routing violations. Its tile tree is rooted
+at the crossing nearest the clock port, the top's registers lead the tiles
+by 40 ps, and two ECO stages on the routed database align the trees again
+and swap flavors. `signoff run` on P7, with every check but drc, passes 21
+checks (equivalence, grid, placement, macros, power, gate-level simulation
+and the block-level run of the tile among them). Open are setup -19.0 ps
+(m_axis_tready into stream_out) and hold -25.8 ps at FF (tile result slices
+into collect), the clock slew of 53 stream_out registers at TT, 31 pins over
+the slew limit, static drop 2.74% (VDD) and 2.82% (VSS) against 2.5%, and
+LVS, which finds the tile not drawn as in its library. drc was not run on
+the top: it checks 469 windows there, about 14 hours at run P3's rate. Flat
+timing of the cluster reads setup -121.9 ps, on configuration nets that one
+inverter drives across a tile row, and hold -34.7 ps. The tile pins end
+37.5 ps apart against the plan's 20 ps, while the skew through the
+hierarchy (71.3 ps) and on every link passes. `signoff/pending` lists every open item with its figure. CI passed on
+commit 400c673, and `.ci/run` with an empty HOME passed every lane in 21
+minutes on a clean clone of commit 6035505.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -53,7 +58,7 @@ behind them (`runs/`).
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
 | Tile size | planned 22,000 cells | 35,021 at synthesis, 38,377 routed | T10 |
-| Top size | planned 15,000 cells of its own | 18,121 at synthesis, 29,545 after the tree | P3 |
+| Top size | planned 15,000 cells of its own | 18,121 at synthesis, 32,586 routed | P3, P7 sign-off |
 | Tile utilization | 57% | 57.1% routed | T10 |
 | Outline | fixed at RTL freeze | tile 100.656 x 99.36 um, top 451.008 x 507.6 um | T4, P3 |
 | Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
@@ -61,16 +66,16 @@ behind them (`runs/`).
 | Hold at FF and in scan shift, tile | 0 | +5.4 ps, every mode and corner | T10 sign-off |
 | Tile pins at the top | within 20 ps | 37.5 ps apart at SS after routing (457.5 ps mean) | P7 |
 | Tile port registers | within 15 ps of the tile's mean | -15.9 to +24.8 ps at SS | T4 |
-| SLVT share | at most 28% per level | tile 1.0%, top 0.6% | T10, P3 |
+| SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P7 |
 | IR drop, tile | 0.5% | 0.26% | T10 sign-off |
 | DRC, LVS, tile | clean | pass | T10 sign-off |
-| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P3 |
-| Routed setup and hold, top | 0 | setup -66.4 ps, hold -93.2 ps (func, SS), between the top and the tiles (P3 sign-off); setup -13.1 ps, hold -25.8 ps in the flow's final report (P7) | P3 sign-off, P7 |
-| Skew through the hierarchy | 100 ps | 236.8 ps at SS (top registers to tile registers) | P3 flat timing |
-| Skew on tile-to-tile links | 100 ps | 40.4 ps at SS, 30.5 ps at FF; every link holds by at least 106 ps at FF | P3 flat timing |
-| Pin alignment | every link straight on one track | 6,600 of 6,612 | P3 |
-| IR drop, top | 2.5% | VSS 6.47%, VDD cut off in one channel crossing (P3 sign-off); 2.67% and 2.75% for the committed grid on P3's database | P3 sign-off, I1 |
-| Port registers, top | within 50 ps of the mean | up to 100.8 ps | P3 sign-off |
+| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P7 |
+| Routed setup and hold, top | 0 | setup -19.0 ps at SS (m_axis_tready into stream_out), hold -25.8 ps at FF (tile result slices into collect); flat timing of the cluster setup -121.9 ps, hold -34.7 ps | P7 sign-off, P7 flat timing |
+| Skew through the hierarchy | 100 ps | 71.3 ps at SS, 54.7 ps at FF (top registers to tile registers) | P7 flat timing |
+| Skew on tile-to-tile links | 100 ps | 50.6 ps at SS, 24.7 ps at FF; every link holds by at least 116.6 ps at FF | P7 flat timing |
+| Pin alignment | every link straight on one track | 6,600 of 6,612 | P7 |
+| IR drop, top | 2.5% | VDD 2.74%, VSS 2.82%, in the south band | P7 sign-off |
+| Port registers, top | within 50 ps of the mean | up to 37.8 ps | P7 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
 gives 12 for a tile of 35,021 cells. 16 is kept because the specification's
