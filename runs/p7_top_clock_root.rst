@@ -186,11 +186,17 @@ clocks         clock slew 93.0 ps at TT against 60 ps on 53 of 5,136 clock
 ir             VDD 2.74%, VSS 2.82% against 2.5%, in the south band
 electrical     31 pins over the slew limit at SS (collect/capture_gate SE at
                496.4 ps), one pin 0.7 fF over its capacitance limit
-lvs            vep_tile is not drawn as in its library; the cell in the top's
-               GDS has the same shape and instance counts and box as the
-               hand-off GDS, and the difference is not found yet
+lvs            vep_tile is not drawn as in its library (see below)
 record         no row in runs/signoff.csv before this run
 =============  ==============================================================
+
+An XOR of every cell under vep_tile in the top's GDS against the tile's
+own GDS (KLayout) finds one difference, in the via cell
+``VIA_VIA45_1_2_58_58``. Both levels' GDS define a cell of that name, the
+top's with two M4 and two M5 shapes and the tile's with one of each, and the
+merge of the final stage keeps the top's. The tile's vias of that kind so
+change in the top's GDS. The via cells of one level need names of their
+own.
 
 The power on the workload is 426.5 mW, the cluster's 16 tiles at 14.27 mW
 each included.
@@ -233,5 +239,7 @@ that catches it.
   resistance and capacitance that their routed layers give, so that the
   trim and the alignment hold after routing.
 - Buffering of the configuration nets that fan out over a tile row.
+- Via cell names of their own in the tile's or the top's GDS, so that the
+  merge leaves the tile as drawn.
 - The clock slew of stream_out's registers, the slew on the collection
   clock gate's scan enable, and the grid in the south band.

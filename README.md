@@ -39,7 +39,9 @@ and the block-level run of the tile among them). Open are setup -19.0 ps
 (m_axis_tready into stream_out) and hold -25.8 ps at FF (tile result slices
 into collect), the clock slew of 53 stream_out registers at TT, 31 pins over
 the slew limit, static drop 2.74% (VDD) and 2.82% (VSS) against 2.5%, and
-LVS, which finds the tile not drawn as in its library. drc was not run on
+LVS, which finds the tile not drawn as in its library, because both levels'
+GDS define a via cell of one name with different shapes and the merge keeps
+the top's. drc was not run on
 the top: it checks 469 windows there, about 14 hours at run P3's rate. Flat
 timing of the cluster reads setup -121.9 ps, on configuration nets that one
 inverter drives across a tile row, and hold -34.7 ps. The tile pins end
