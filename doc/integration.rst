@@ -38,6 +38,12 @@ File                       Contents
 ``6_final.odb``            OpenROAD database
 =========================  ==========================================================
 
+The top's GDS holds the tile's via cells under names that begin with
+``vep_tile_``. Both levels' routers name their generated vias alike (such as
+``VIA_VIA45_1_2_58_58``) with different shapes, and a merge that keeps one
+cell of each name would change the tile. A chip that merges this GDS with
+other layouts must keep cell names apart in the same way.
+
 Each timing model is written in a session with only its own corner loaded and
 from constraints without a driving cell on the clock port, because a session
 with several corners gives the fast model the slow clock-to-output delays.

@@ -985,6 +985,28 @@ swapped between flavors on the extracted parasitics, keeping each swap that
 raises the worse of the worst setup and hold slack, while the lead stays
 within 60 ps, which keeps the skew through the hierarchy within 95 ps.
 
+Placed repairs follow on the same parasitics. Only new and resized cells are
+legalized, and only their nets are routed again.
+
+- Leaves of the register tree along the west and south edges stretch over up
+  to 150 um, and their far registers saw a clock slew of 98 ps at SS and 93
+  ps at TT, against 60 ps. A leaf with a sink over 55 ps at SS is cut at the
+  median of its sinks along its long side, and the half away from the driver
+  gets a copy of the driver at its centre.
+- The configuration and control words leave one cell in the south band for
+  the four south-row tiles. Each tile pin on such a net gets a buffer of its
+  own just outside the tile, so that no tile pin sees a slew beyond those its
+  timing view was written for.
+- Slew is repaired, and a net that still has a pin over the slew limit is
+  split as the leaves are (the scan enable nets, 60 to 68 pins over up to
+  190 um).
+- Setup and hold are repaired, hold to 10 ps past zero at FF with the HB
+  delay cells.
+
+Nets that the edits change are timed on placement estimates and all others
+on the extracted SPEF. The database is extracted again, and flavor swaps take
+up what remains.
+
 11 Timing budgets
 =================
 

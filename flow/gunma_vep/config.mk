@@ -25,7 +25,8 @@ SRAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/vep_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_$(TILE_VIEW_CORNER).lib
-export ADDITIONAL_GDS  = $(TILE_VIEWS)/6_final.gds
+# The merge reads the tile's GDS with its via cells renamed (tile_gds.py)
+export ADDITIONAL_GDS  = $(WORK_HOME)/tile_gds/vep_tile.gds
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/vep_tile_fast.lib
 
@@ -151,3 +152,11 @@ export ECO_SETUP_TARGET = 10
 export ECO_HOLD_FLOOR   = 15
 export ECO_HOLD_TARGET  = 8
 export ECO_SETUP_FLOOR  = 40
+
+# Placed repairs on the routed top. A clock leaf is split where a sink's
+# slew at SS passes 55 ps, because TT reads about the same on these
+# wire-bound leaves (run P7: 97.9 ps at SS and 93.0 ps at TT) and sign-off
+# allows 60 ps there.
+export ECO_CLOCK_SLEW   = 55
+export ECO_TILE_BUFFER  = BUFx4f_ASAP7_75t_L
+export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L

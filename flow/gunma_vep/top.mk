@@ -46,17 +46,27 @@ top-global-route: top-cts
 top-route: top-global-route
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
 
-top-final: top-route
+# Tile GDS for the merge, with the tile's via cells under names of their own
+TILE_MERGE_GDS = $(TOP_BUILD)/tile_gds/vep_tile.gds
+$(TILE_MERGE_GDS): $(TILE_VIEWS)/6_final.gds $(TOP_FLOW)/tile_gds.py
+	mkdir -p $(dir $@)
+	klayout -b -r $(TOP_FLOW)/tile_gds.py -rd source=$< -rd target=$@
+
+top-final: top-route $(TILE_MERGE_GDS)
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
 # Routing moves the tile tree against the register tree, so the two are
-# aligned again on the extracted SPEF before the last misses are closed by
-# flavor swaps, and the final report and GDS are then written again.
+# aligned again on the extracted SPEF. Placed repairs with incremental
+# routing follow, the database is extracted again, the last misses are
+# closed by flavor swaps, and the final report and GDS are then written
+# again.
 # The swaps change the database they read, so they run once for each routing.
 TOP_ECO_DONE = $(TOP_RESULTS)/7_eco.done
 top-eco: top-final
 	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE) ]; then \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_align.tcl RUN_LOG_NAME_STEM=7_eco_clock_align && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_place_route.tcl RUN_LOG_NAME_STEM=7_eco_place_route && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/eco_vt_swap.tcl RUN_LOG_NAME_STEM=7_eco_vt_swap && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \
 	  touch $(TOP_ECO_DONE); \

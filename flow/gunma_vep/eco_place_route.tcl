@@ -1,0 +1,310 @@
+# =============================================================================
+# eco_place_route.tcl
+# Routed top repaired with placed cells and incremental routing
+# =============================================================================
+
+# Run through ORFS's run target on the filled database, after the clock
+# alignment and ahead of the flavor swaps. Misses that a swap cannot close
+# get new or resized cells: long clock leaves are split, every net that one
+# top cell drives into several tiles gets a buffer at each tile pin, and
+# slew, setup and hold are repaired on the routed parasitics. Only the new
+# and resized cells are legalized, and only their nets are routed again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+
+# Placement estimates first, then the extracted SPEF over every net it
+# holds. Nets that the edits below change are estimated again from
+# placement. With the SPEF alone such nets carried no wire, and run P8's
+# first pass left buffers at the far ends of 300 um configuration nets with
+# 1,000 ps input slew.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+
+proc setup_slack {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+proc hold_slack {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+proc report_state {label} {
+  utl::info FLW 980 [format "eco_place_route: %s, setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d over the capacitance limit" \
+    $label [setup_slack] [hold_slack] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+report_state "before"
+
+# Placement before the edits, to find what moved
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Cut a net at the median of its loads along its long side and give the
+# half away from the driver a buffer of its own at that half's centre.
+# Returns 1 if the net was cut.
+proc split_net {net buffer name} {
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach pin [get_pins -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks [list $pin {*}[pin_centre $iterm]]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} {
+    return 0
+  }
+  set box [[sta::sta_to_db_net $net] getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set middle [lindex $sinks [expr {[llength $sinks] / 2}] $axis]
+  lassign [pin_centre $driver] driver_x driver_y
+  set driver_side [expr {$axis == 1 ? $driver_x : $driver_y}]
+
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign $sink pin x y
+    set at [lindex $sink $axis]
+    if {($driver_side < $middle && $at >= $middle) || ($driver_side >= $middle && $at < $middle)} {
+      lappend far $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    return 0
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$sum_x / [llength $far] / double($dbu)}]
+  set y [expr {$sum_y / [llength $far] / double($dbu)}]
+  insert_buffer -buffer_cell $buffer -load_pins $far -location [list $x $y] -buffer_name $name -net_name $name
+  return 1
+}
+
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# =============================================================================
+# Clock leaves
+# =============================================================================
+
+# The leaves along the west and south edges stretch over up to 150 um, and
+# their far registers saw a clock slew of up to 93 ps at TT against 60 ps
+# (run P7). Each leaf whose slow-corner slew passes ECO_CLOCK_SLEW at some
+# sink is split, with a copy of its driver for the far half.
+# Pin properties read in the SDC's unit, ps.
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+
+set split 0
+foreach name [dict keys $leaves] {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    incr split [split_net $net [get_property [get_cells -of_objects $driver] ref_name] eco_clock_split_$split]
+  }
+}
+utl::info FLW 981 "eco_place_route: $split clock leaves split"
+
+# =============================================================================
+# Nets into several tiles
+# =============================================================================
+
+# The configuration and control words leave one cell in the south band for
+# the four south-row tiles. A pin at the far end of such a net saw a slew
+# that the tile's timing view does not cover, and flat timing of the
+# cluster read 485 ps from the tile pin to its register (run P7). Each
+# tile pin gets its own buffer beside it.
+set shared 0
+foreach net [get_nets -hierarchical *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set from_tile 0
+  foreach pin [get_pins -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ne "vep_tile"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set from_tile 1
+    } else {
+      lappend loads [list $pin $iterm]
+    }
+  }
+  if {$from_tile || [llength $loads] < 2} {
+    continue
+  }
+  foreach load $loads {
+    lassign $load pin iterm
+    lassign [pin_centre $iterm] x y
+    set tile_box [[$iterm getInst] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    # Just outside the tile edge that holds the pin
+    set gaps [list [expr {$y - [$tile_box yMin]}] [expr {[$tile_box yMax] - $y}] \
+                   [expr {$x - [$tile_box xMin]}] [expr {[$tile_box xMax] - $x}]]
+    set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $edge {
+      0 { set y [expr {[$tile_box yMin] - $dbu}] }
+      1 { set y [expr {[$tile_box yMax] + $dbu}] }
+      2 { set x [expr {[$tile_box xMin] - $dbu}] }
+      3 { set x [expr {[$tile_box xMax] + $dbu}] }
+    }
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    insert_buffer -buffer_cell $::env(ECO_TILE_BUFFER) -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_tile_input_$shared -net_name eco_tile_input_$shared
+    incr shared
+  }
+}
+utl::info FLW 982 "eco_place_route: $shared tile pins given their own buffer"
+report_state "after the inserted buffers"
+
+# =============================================================================
+# Slew, setup and hold
+# =============================================================================
+
+# New nets are timed on placement estimates until extraction, so the flavor
+# swaps after extraction take up what remains.
+repair_design -slew_margin 0 -cap_margin 0
+report_state "after repair_design"
+
+# repair_design leaves the scan enable nets of run P7 as they are: 60 to 68
+# pins over up to 190 um behind one BUFx24, up to 502 ps at the far pins.
+# Every net that still has a pin over the slew limit is split as the clock
+# leaves are.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set long {}
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    # Brackets in a reported name are escaped for the pattern match.
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 987 "eco_place_route: slew violator $name not found"
+    }
+    if {[get_property $pin direction] eq "input"} {
+      dict set long [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+if {[dict size $long] == 0 && [sta::max_slew_violation_count] > 0} {
+  utl::error FLW 985 "eco_place_route: no slew violator read, [sta::max_slew_violation_count] counted"
+}
+set cut 0
+foreach name [dict keys $long] {
+  incr cut [split_net [get_nets $name] $::env(ECO_SPLIT_BUFFER) eco_slew_split_$cut]
+}
+utl::info FLW 986 "eco_place_route: $cut long nets split"
+report_state "after the long nets"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_gate_cloning
+report_state "after setup repair"
+
+# Hold delay cells, as in the clock tree stage. With buffers alone the
+# repair of run P7 took 1,072 cells for 545 endpoints.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_TARGET)
+report_state "after hold repair"
+
+# =============================================================================
+# Legalization
+# =============================================================================
+
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Every net of a new, resized or moved cell loses its wires and is routed
+# again from new guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 983 "eco_place_route: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 \
+  -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+  utl::error FLW 984 "eco_place_route: nets left unrouted"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
