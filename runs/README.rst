@@ -380,6 +380,26 @@ run.
      - not run
      - 4,495 own
      - 32,586
+   * - P8
+     - gunma_vep
+     - placed ECO on P7, swaps, routed SPEF
+     - -11.2
+     -
+     - -0.3
+     -
+     - 0 (router)
+     - 170,881
+     - 33,412
+   * - P8
+     - gunma_vep
+     - sign-off, all but drc
+     - -19.9
+     -
+     - -4.2
+     -
+     - not run
+     - 4,600 own
+     - 33,412
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -406,3 +426,5 @@ tiles and 21 SRAMs.
 - ``t10_tile_slew_eco.rst``: run T10, the tile signed off after the slew ECO.
 - ``p7_top_clock_root.rst``: run P7, the top with the tile tree rooted near
   the clock port.
+- ``p8_top_placed_eco.rst``: run P8, placed ECO with incremental routing on
+  P7's routed top.

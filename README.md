@@ -10,9 +10,9 @@ hardened tile (`vep_tile`, one strip column each) sit in a 4x4 serpentine
 array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 1,024-bit AXI4-Stream ports. The cluster computes 16 cells per 8 cycles.
 
-![Top after routing](runs/img/gunma_vep_p7.png)
+![Top after routing](runs/img/gunma_vep_p8.png)
 
-*The routed top (run P7 in `runs/`), 451.0 x 507.6 um: 16 tiles
+*The routed top (run P8 in `runs/`), 451.0 x 507.6 um: 16 tiles
 (blue), 21 SRAMs (orange), the north-east keep-out (green) and the top's cells
 (grey) in the bands and channel crossings.*
 
@@ -30,23 +30,24 @@ checks. The project's own checks on the tile (floorplan, scan shift, reset)
 pass on the same database.
 
 Run P7 (`runs/p7_top_clock_root.rst`) took the top to a routed database and
-GDS on run T10's views, with no routing violations. Its tile tree is rooted
-at the crossing nearest the clock port, the top's registers lead the tiles
-by 40 ps, and two ECO stages on the routed database align the trees again
-and swap flavors. `signoff run` on P7, with every check but drc, passes 21
-checks (equivalence, grid, placement, macros, power, gate-level simulation
-and the block-level run of the tile among them). Open are setup -19.0 ps
-(m_axis_tready into stream_out) and hold -25.8 ps at FF (tile result slices
-into collect), the clock slew of 53 stream_out registers at TT, 31 pins over
-the slew limit, static drop 2.74% (VDD) and 2.82% (VSS) against 2.5%, and
-LVS, which finds the tile not drawn as in its library, because both levels'
-GDS define a via cell of one name with different shapes and the merge keeps
-the top's. drc was not run on
-the top: it checks 469 windows there, about 14 hours at run P3's rate. Flat
-timing of the cluster reads setup -121.9 ps, on configuration nets that one
-inverter drives across a tile row, and hold -34.7 ps. The tile pins end
-37.5 ps apart against the plan's 20 ps, while the skew through the
-hierarchy (71.3 ps) and on every link passes. `signoff/pending` lists every open item with its figure. CI passed on
+GDS on run T10's views, with the tile tree rooted at the crossing nearest the
+clock port and the top's registers 40 ps ahead of the tiles. Run P8
+(`runs/p8_top_placed_eco.rst`) added an ECO stage on that routed database,
+with placed cells and incremental routing: long clock leaves split, a
+buffer at each tile pin of the nets that one cell drives into several
+tiles, and slew, setup and hold repair. It routed with no violations.
+`signoff run` on P8, with every check but drc, passes 24 checks, LVS,
+equivalence, routing, grid, power and gate-level simulation among them. LVS
+passes because the tile's via cells now carry names of their own in the
+top's GDS. Open are setup -19.9 ps at SS and hold -4.2 ps at FF, both at
+`m_axis_tready` into `stream_out`, a clock slew of up to 79.6 ps at TT on 11
+register clock pins, 12 pins over the slew limit, and a static drop of 2.75%
+(VDD) and 2.83% (VSS) against 2.5%. drc was not run on the top: on P7's GDS
+each of its 469 windows took about 5.5 core-minutes, about 3.1 hours on 14
+cores. Flat timing of the cluster reads setup -55.1 ps (scan inputs into
+the tiles, which sign-off does not search in func, then `m_axis_tready`)
+and hold -16.4 ps, and the skew through the hierarchy reads 100.2 ps
+against 100 ps, while every tile-to-tile link holds. `signoff/pending` lists every open item with its figure. CI passed on
 commit 400c673, and `.ci/run` with an empty HOME passed every lane in 21
 minutes on a clean clone of commit 6035505.
 
@@ -60,7 +61,7 @@ behind them (`runs/`).
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
 | Tile size | planned 22,000 cells | 35,021 at synthesis, 38,377 routed | T10 |
-| Top size | planned 15,000 cells of its own | 18,121 at synthesis, 32,586 routed | P3, P7 sign-off |
+| Top size | planned 15,000 cells of its own | 18,121 at synthesis, 33,412 routed | P3, P8 sign-off |
 | Tile utilization | 57% | 57.1% routed | T10 |
 | Outline | fixed at RTL freeze | tile 100.656 x 99.36 um, top 451.008 x 507.6 um | T4, P3 |
 | Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
@@ -68,16 +69,16 @@ behind them (`runs/`).
 | Hold at FF and in scan shift, tile | 0 | +5.4 ps, every mode and corner | T10 sign-off |
 | Tile pins at the top | within 20 ps | 37.5 ps apart at SS after routing (457.5 ps mean) | P7 |
 | Tile port registers | within 15 ps of the tile's mean | -15.9 to +24.8 ps at SS | T4 |
-| SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P7 |
+| SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P8 |
 | IR drop, tile | 0.5% | 0.26% | T10 sign-off |
 | DRC, LVS, tile | clean | pass | T10 sign-off |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P7 |
-| Routed setup and hold, top | 0 | setup -19.0 ps at SS (m_axis_tready into stream_out), hold -25.8 ps at FF (tile result slices into collect); flat timing of the cluster setup -121.9 ps, hold -34.7 ps | P7 sign-off, P7 flat timing |
-| Skew through the hierarchy | 100 ps | 71.3 ps at SS, 54.7 ps at FF (top registers to tile registers) | P7 flat timing |
-| Skew on tile-to-tile links | 100 ps | 50.6 ps at SS, 24.7 ps at FF; every link holds by at least 116.6 ps at FF | P7 flat timing |
-| Pin alignment | every link straight on one track | 6,600 of 6,612 | P7 |
-| IR drop, top | 2.5% | VDD 2.74%, VSS 2.82%, in the south band | P7 sign-off |
-| Port registers, top | within 50 ps of the mean | up to 37.8 ps | P7 sign-off |
+| Routed setup and hold, top | 0 | setup -19.9 ps at SS, hold -4.2 ps at FF (both m_axis_tready into stream_out); flat timing of the cluster setup -55.1 ps, hold -16.4 ps | P8 sign-off, P8 flat timing |
+| Skew through the hierarchy | 100 ps | 100.2 ps at SS (collect register to an output SRAM) | P8 flat timing |
+| Skew on tile-to-tile links | 100 ps | 50.6 ps at SS, 24.9 ps at FF; every link holds by at least 116.6 ps at FF | P8 flat timing |
+| Pin alignment | every link straight on one track | 6,600 of 6,612 | P8 |
+| IR drop, top | 2.5% | VDD 2.75%, VSS 2.83%, in the south band | P8 sign-off |
+| Port registers, top | within 50 ps of the mean | up to 48.7 ps | P8 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
 gives 12 for a tile of 35,021 cells. 16 is kept because the specification's
@@ -102,6 +103,15 @@ Known weaknesses:
   resistance and capacitance, and routing made the tree 72 ps faster and
   spread the tile pins from 17 to 51 ps (run P7). The ECO recovers part of
   it on the routed database.
+- The top's placed ECO times the nets it changes on placement estimates.
+  On run P8 it read every pin under the slew limit, and the routed
+  configuration nets left 12 pins over it, up to 625.6 ps.
+- The flow's own final report on the top times the SDC that routing wrote,
+  whose port budgets name the register that lay at the mean clock arrival
+  then; after the ECO it reads -27.8 ps where the swaps and sign-off, on the
+  project's SDC, read -11.2 ps and -19.9 ps (run P8).
+- Flat timing searches the scan inputs into the tiles in func mode, where
+  sign-off takes them as 0; its worst setup path on run P8 is one of them.
 - Two of the tile's 891 port registers lie outside the 15 ps that the
   specification allows each tile (+24.8 ps and -15.9 ps at SS); `signoff`'s
   own bound of 30 ps passes.
