@@ -169,6 +169,7 @@ Flat timing              fail, setup -55.1 ps at SS (P7: -121.9 ps), hold
                          -16.4 ps at FF (P7: -34.7 ps)
 Link and hierarchy skew  fail, hierarchy 100.2 ps at SS against 100 ps (P7:
                          71.3 ps); every link holds at FF by 116.6 ps or more
+Scan shift simulation    pass, 8 chains of 9,734 to 9,738 flops
 Reset simulation         pass
 =======================  ======================================================
 

@@ -72,7 +72,7 @@ behind them (`runs/`).
 | SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P8 |
 | IR drop, tile | 0.5% | 0.26% | T10 sign-off |
 | DRC, LVS, tile | clean | pass | T10 sign-off |
-| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P7 |
+| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P8 |
 | Routed setup and hold, top | 0 | setup -19.9 ps at SS, hold -4.2 ps at FF (both m_axis_tready into stream_out); flat timing of the cluster setup -55.1 ps, hold -16.4 ps | P8 sign-off, P8 flat timing |
 | Skew through the hierarchy | 100 ps | 100.2 ps at SS (collect register to an output SRAM) | P8 flat timing |
 | Skew on tile-to-tile links | 100 ps | 50.6 ps at SS, 24.9 ps at FF; every link holds by at least 116.6 ps at FF | P8 flat timing |
