@@ -187,6 +187,12 @@ sign-off does not search in func mode, and the next from ``m_axis_tready``
 (-42.6 ps). The worst flat hold path is ``m_axis_tready`` into
 ``stream_out/skid_data``, as in sign-off.
 
+The top's hand-off views were written from P8's final database and SPEF
+with the views step of ``make top-handoff``, one corner a session, into
+``build/handoff/gunma_vep``. The clock-to-output delay of ``m_axis_tlast``
+at the smallest load reads 828.3 ps at SS, 626.8 ps at TT and 512.9 ps at
+FF.
+
 6 Not run
 =========
 
