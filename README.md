@@ -48,8 +48,8 @@ cores. Flat timing of the cluster reads setup -55.1 ps (scan inputs into
 the tiles, which sign-off does not search in func, then `m_axis_tready`)
 and hold -16.4 ps, and the skew through the hierarchy reads 100.2 ps
 against 100 ps, while every tile-to-tile link holds. `signoff/pending` lists every open item with its figure. CI passed on
-commit 400c673, and `.ci/run` with an empty HOME passed every lane in 21
-minutes on a clean clone of commit 6035505.
+commit d1f19a0, and `.ci/run` with an empty HOME passed every lane in 17
+minutes on a clean clone of commit 40865a1.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -135,8 +135,8 @@ through global placement with its constraint, macro and supply checks;
 `signoff run --early` on both levels; the project's floorplan and scan check,
 which must also fail on the unstitched floorplan; and the scan shift and
 four-state reset simulations of the stitched tile, each of which must also
-fail on a broken copy. A run of `.ci/run` with an empty HOME on a clean clone of commit 6035505
-passed every lane in 21 minutes.
+fail on a broken copy. A run of `.ci/run` with an empty HOME on a clean clone of commit 40865a1
+passed every lane in 17 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
