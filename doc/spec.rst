@@ -997,15 +997,20 @@ legalized, and only their nets are routed again.
   the four south-row tiles. Each tile pin on such a net gets a buffer of its
   own just outside the tile, so that no tile pin sees a slew beyond those its
   timing view was written for.
-- Slew is repaired, and a net that still has a pin over the slew limit is
-  split as the leaves are (the scan enable nets, 60 to 68 pins over up to
-  190 um).
+- Slew is repaired 20% under the limit, and a net that still has a pin over
+  the slew limit is split as the leaves are (the scan enable nets, 60 to 68
+  pins over up to 190 um). A net with too few loads to split gets a repeater
+  halfway between its driver and each such pin.
 - Setup and hold are repaired, hold to 10 ps past zero at FF with the HB
   delay cells.
 
 Nets that the edits change are timed on placement estimates and all others
-on the extracted SPEF. The database is extracted again, and flavor swaps take
-up what remains.
+on the extracted SPEF. Both corners are timed in one session, so the port
+budgets are first moved to the reference registers that sign-off picks one
+corner at a time (``flow/common/port_budgets.tcl``). The stage runs twice,
+each round extracted again: the second makes no clock edits and repairs on
+the routed wires of the nets that the first timed on estimates. Flavor swaps
+then take up what remains.
 
 11 Timing budgets
 =================

@@ -428,3 +428,5 @@ tiles and 21 SRAMs.
   the clock port.
 - ``p8_top_placed_eco.rst``: run P8, placed ECO with incremental routing on
   P7's routed top.
+- ``p9_p10_top_second_eco.rst``: runs P9 and P10, a second placed ECO round
+  on P8's routed top, and drc on P8's GDS.

@@ -24,6 +24,13 @@ source $::env(LAYER_PARASITICS_FILE)
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
+# The top's port budgets at sign-off's reference registers. The tile's flow
+# leaves PORT_BUDGETS_TCL unset and keeps the references of its signed-off
+# run T10.
+if {[info exists ::env(PORT_BUDGETS_TCL)]} {
+  source $::env(PORT_BUDGETS_TCL)
+  align_port_budgets core_clk slow fast $::env(RESULTS_DIR)/eco_port_budgets.sdc
+}
 
 proc setup_slack {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]

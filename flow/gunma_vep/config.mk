@@ -148,6 +148,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # parasitics, which with the spread of either tree stays inside the 100 ps of
 # skew through the hierarchy. The flavor swaps then use the tile's targets.
 export ECO_ALIGN_LIMIT  = 60
+# ECO sessions time both corners at once; their port budgets are moved to
+# the reference registers that sign-off, one corner a session, uses.
+export PORT_BUDGETS_TCL = $(PROJECT)/flow/common/port_budgets.tcl
 export ECO_SETUP_TARGET = 10
 export ECO_HOLD_FLOOR   = 15
 export ECO_HOLD_TARGET  = 8
@@ -158,5 +161,11 @@ export ECO_SETUP_FLOOR  = 40
 # wire-bound leaves (run P7: 97.9 ps at SS and 93.0 ps at TT) and sign-off
 # allows 60 ps there.
 export ECO_CLOCK_SLEW   = 55
+# repair_design in the placed ECO aims 20% under the slew limit on the nets
+# it changes, which it times on placement estimates. On run P8 the routed
+# configuration nets read up to twice their estimate.
+export ECO_SLEW_MARGIN  = 20
+# Clock leaves are cut in the first round only; the second (top.mk) sets 0.
+export ECO_CLOCK_EDITS ?= 1
 export ECO_TILE_BUFFER  = BUFx4f_ASAP7_75t_L
 export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L

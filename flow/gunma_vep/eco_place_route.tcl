@@ -27,6 +27,8 @@ estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
+source $::env(PORT_BUDGETS_TCL)
+align_port_budgets core_clk slow fast $::env(RESULTS_DIR)/eco_port_budgets.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
@@ -58,10 +60,10 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cut a net at the median of its loads along its long side and give the
-# half away from the driver a buffer of its own at that half's centre.
-# Returns 1 if the net was cut.
-proc split_net {net buffer name} {
+# The loads of a net on the far side of the median of its loads along the
+# net's long side, seen from the driver, and their centre in um; empty if
+# the net has no driver or fewer than four loads.
+proc far_half {net} {
   set block [ord::get_db_block]
   set driver ""
   set sinks {}
@@ -77,7 +79,7 @@ proc split_net {net buffer name} {
     }
   }
   if {$driver eq "" || [llength $sinks] < 4} {
-    return 0
+    return {}
   }
   set box [[sta::sta_to_db_net $net] getTermBBox]
   set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
@@ -99,11 +101,20 @@ proc split_net {net buffer name} {
     }
   }
   if {[llength $far] == 0} {
-    return 0
+    return {}
   }
   set dbu [$block getDbUnitsPerMicron]
-  set x [expr {$sum_x / [llength $far] / double($dbu)}]
-  set y [expr {$sum_y / [llength $far] / double($dbu)}]
+  return [list $far [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+}
+
+# Cut a net at the median of its loads and give the far half a buffer of its
+# own at that half's centre, after the driver. Returns 1 if the net was cut.
+proc split_net {net buffer name} {
+  set half [far_half $net]
+  if {$half eq ""} {
+    return 0
+  }
+  lassign $half far x y
   insert_buffer -buffer_cell $buffer -load_pins $far -location [list $x $y] -buffer_name $name -net_name $name
   return 1
 }
@@ -128,6 +139,14 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
+# The last round makes no clock edits (ECO_CLOCK_EDITS = 0), so that every
+# clock net keeps its extracted parasitics while hold is repaired. Run P9
+# gave the far half of a leaf a copy of the driver fed from the driver's own
+# input net: timed without its new wires, that round left hold at -28.4 ps
+# at SS and a port register 102 ps from the mean in sign-off.
+if {!$::env(ECO_CLOCK_EDITS)} {
+  set leaves {}
+}
 set split 0
 foreach name [dict keys $leaves] {
   set net [get_nets $name]
@@ -137,6 +156,14 @@ foreach name [dict keys $leaves] {
   }
 }
 utl::info FLW 981 "eco_place_route: $split clock leaves split"
+
+# The estimator is left inconsistent by this point: repair_design stopped
+# with EST-0104 on run P9, in rounds with and without edits. The parasitics
+# are set up again as at the start, placement estimates under the SPEF.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
 
 # =============================================================================
 # Nets into several tiles
@@ -200,7 +227,7 @@ report_state "after the inserted buffers"
 
 # New nets are timed on placement estimates until extraction, so the flavor
 # swaps after extraction take up what remains.
-repair_design -slew_margin 0 -cap_margin 0
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
 report_state "after repair_design"
 
 # repair_design leaves the scan enable nets of run P7 as they are: 60 to 68
@@ -219,18 +246,39 @@ foreach line [split $text "\n"] {
       utl::error FLW 987 "eco_place_route: slew violator $name not found"
     }
     if {[get_property $pin direction] eq "input"} {
-      dict set long [get_full_name [get_nets -of_objects $pin]] 1
+      dict lappend long [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
 }
 if {[dict size $long] == 0 && [sta::max_slew_violation_count] > 0} {
   utl::error FLW 985 "eco_place_route: no slew violator read, [sta::max_slew_violation_count] counted"
 }
+# A net with too few loads to cut at their median gets a repeater halfway
+# between its driver and each pin over the limit: on run P9, 2-load
+# configuration nets of 90 to 150 um kept 337 to 382 ps at their far pin.
 set cut 0
-foreach name [dict keys $long] {
-  incr cut [split_net [get_nets $name] $::env(ECO_SPLIT_BUFFER) eco_slew_split_$cut]
+set repeated 0
+dict for {name pins} $long {
+  set net [get_nets $name]
+  if {[split_net $net $::env(ECO_SPLIT_BUFFER) eco_slew_split_$cut]} {
+    incr cut
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [pin_centre [sta::sta_to_db_pin $driver]] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $pins {
+    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+    set location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $pin -location $location \
+      -buffer_name eco_slew_repeater_$repeated -net_name eco_slew_repeater_net_$repeated
+    incr repeated
+  }
 }
-utl::info FLW 986 "eco_place_route: $cut long nets split"
+utl::info FLW 986 "eco_place_route: $cut long nets split, $repeated repeaters for pins on nets of few loads"
 report_state "after the long nets"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_gate_cloning

@@ -56,16 +56,19 @@ top-final: top-route $(TILE_MERGE_GDS)
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
 # Routing moves the tile tree against the register tree, so the two are
-# aligned again on the extracted SPEF. Placed repairs with incremental
-# routing follow, the database is extracted again, the last misses are
-# closed by flavor swaps, and the final report and GDS are then written
-# again.
+# aligned again on the extracted SPEF. Two rounds of placed repairs with
+# incremental routing follow, each extracted again: the second makes no
+# clock edits and repairs on the routed wires of the nets that the first
+# timed on placement estimates (run P10). The last misses are closed by
+# flavor swaps, and the final report and GDS are then written again.
 # The swaps change the database they read, so they run once for each routing.
 TOP_ECO_DONE = $(TOP_RESULTS)/7_eco.done
 top-eco: top-final
 	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE) ]; then \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_align.tcl RUN_LOG_NAME_STEM=7_eco_clock_align && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_place_route.tcl RUN_LOG_NAME_STEM=7_eco_place_route && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_place_route.tcl RUN_LOG_NAME_STEM=7_eco_place_route_2 ECO_CLOCK_EDITS=0 && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/eco_vt_swap.tcl RUN_LOG_NAME_STEM=7_eco_vt_swap && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \

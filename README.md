@@ -37,17 +37,18 @@ with placed cells and incremental routing: long clock leaves split, a
 buffer at each tile pin of the nets that one cell drives into several
 tiles, and slew, setup and hold repair. It routed with no violations.
 `signoff run` on P8, with every check but drc, passes 24 checks, LVS,
-equivalence, routing, grid, power and gate-level simulation among them. LVS
-passes because the tile's via cells now carry names of their own in the
-top's GDS. Open are setup -19.9 ps at SS and hold -4.2 ps at FF, both at
-`m_axis_tready` into `stream_out`, a clock slew of up to 79.6 ps at TT on 11
-register clock pins, 12 pins over the slew limit, and a static drop of 2.75%
-(VDD) and 2.83% (VSS) against 2.5%. drc was not run on the top: on P7's GDS
-each of its 469 windows took about 5.5 core-minutes, about 3.1 hours on 14
-cores. Flat timing of the cluster reads setup -55.1 ps (scan inputs into
-the tiles, which sign-off does not search in func, then `m_axis_tready`)
-and hold -16.4 ps, and the skew through the hierarchy reads 100.2 ps
-against 100 ps, while every tile-to-tile link holds. `signoff/pending` lists every open item with its figure. CI passed on
+equivalence, routing, grid, power and gate-level simulation among them, and
+drc alone on P8's GDS found no violation in the 470 windows that it draws.
+Run P9 (`runs/p9_p10_top_second_eco.rst`) ran the ECO stage a second time
+on P8, with clock-leaf copies that were then taken out of the stage. The
+full `signoff run` on P9 passes 24 checks, drc and LVS among them, and
+leaves open setup -5.8 ps at SS, hold -28.4 ps at SS and -6.8 ps at FF,
+clock slew 68.2 ps at TT on 11 pins, port register skew 102.1 ps, 3 pins
+over the slew limit, and a static drop of 2.78% (VDD) and 2.83% (VSS)
+against 2.5%. Run P10, the second round without clock edits, is routed
+with no violation but not yet signed off. Flat timing of the cluster on P9
+reads setup -55.7 ps and hold -28.4 ps, and the skew through the hierarchy
+123.2 ps against 100 ps. `signoff/pending` lists every open item with its figure. CI passed on
 commit d1f19a0, and `.ci/run` with an empty HOME passed every lane in 17
 minutes on a clean clone of commit 40865a1.
 
@@ -73,12 +74,12 @@ behind them (`runs/`).
 | IR drop, tile | 0.5% | 0.26% | T10 sign-off |
 | DRC, LVS, tile | clean | pass | T10 sign-off |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P8 |
-| Routed setup and hold, top | 0 | setup -19.9 ps at SS, hold -4.2 ps at FF (both m_axis_tready into stream_out); flat timing of the cluster setup -55.1 ps, hold -16.4 ps | P8 sign-off, P8 flat timing |
-| Skew through the hierarchy | 100 ps | 100.2 ps at SS (collect register to an output SRAM) | P8 flat timing |
+| Routed setup and hold, top | 0 | setup -5.8 ps at SS (m_axis_tready into stream_out), hold -28.4 ps at SS and -6.8 ps at FF (scan paths in stream_out); flat timing of the cluster setup -55.7 ps, hold -28.4 ps | P9 sign-off, P9 flat timing |
+| Skew through the hierarchy | 100 ps | 123.2 ps at SS (collect register to an output SRAM); 100.2 ps on P8 | P9, P8 flat timing |
 | Skew on tile-to-tile links | 100 ps | 50.6 ps at SS, 24.9 ps at FF; every link holds by at least 116.6 ps at FF | P8 flat timing |
 | Pin alignment | every link straight on one track | 6,600 of 6,612 | P8 |
-| IR drop, top | 2.5% | VDD 2.75%, VSS 2.83%, in the south band | P8 sign-off |
-| Port registers, top | within 50 ps of the mean | up to 48.7 ps | P8 sign-off |
+| IR drop, top | 2.5% | VDD 2.78%, VSS 2.83%, in the south band | P9 sign-off |
+| Port registers, top | within 50 ps of the mean | up to 102.1 ps at SS (48.7 ps on P8) | P9 sign-off, P8 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
 gives 12 for a tile of 35,021 cells. 16 is kept because the specification's
@@ -103,7 +104,8 @@ Known weaknesses:
   resistance and capacitance, and routing made the tree 72 ps faster and
   spread the tile pins from 17 to 51 ps (run P7). The ECO recovers part of
   it on the routed database.
-- The top's placed ECO times the nets it changes on placement estimates.
+- The top's placed ECO times the nets it changes on placement estimates;
+  its second round makes no clock edits for that reason (run P9).
   On run P8 it read every pin under the slew limit, and the routed
   configuration nets left 12 pins over it, up to 625.6 ps.
 - The flow's own final report on the top times the SDC that routing wrote,
