@@ -111,8 +111,21 @@ P10 runs the committed stage on P8's database with ``ECO_CLOCK_EDITS`` =
     [INFO FLW-0983] eco_place_route: 575 nets routed again
 
 The router ended with 0 violations, and the extraction, swaps and final
-stage completed. ``signoff run`` was not run on P10: its database was ready
-too late in the session for a full run before the work had to land. P10's
+stage completed. A full ``signoff run`` was not run on P10: its database was
+ready too late in the session. ``signoff run --only slack,electrical,clocks``
+(no sign-off) on P10 read:
+
+::
+
+    fail setup/func/SS: -0.005733 ns (at least 0), m_axis_tready to stream_out/output_data[15]$_DFFE_PN_/D; 10 of 19350 endpoints miss
+    figures: period_ns=1 setup_slack_ns=-0.005733 hold_slack_ns=0.008449
+    electrical: no pin over the slew or capacitance limit
+    fail slew/func/TT: 78.779 ps (at most 60), distribute/second_buoyancy_address[6]$_DFF_P_/CLK; 11 of 5136 pins over
+    port skew: pass at SS, TT and FF
+
+Hold now holds at every mode and corner (+8.4 ps), no pin is over the slew
+limit, and the port registers are back within 50 ps; setup misses by 5.7 ps
+at ``m_axis_tready`` and the clock slew is P8's. P10's
 database is kept in the build folder as the variant ``p10``; the folder
 ``base``, which sign-off and the hand-off read, still holds P9.
 

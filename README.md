@@ -46,7 +46,9 @@ leaves open setup -5.8 ps at SS, hold -28.4 ps at SS and -6.8 ps at FF,
 clock slew 68.2 ps at TT on 11 pins, port register skew 102.1 ps, 3 pins
 over the slew limit, and a static drop of 2.78% (VDD) and 2.83% (VSS)
 against 2.5%. Run P10, the second round without clock edits, is routed
-with no violation but not yet signed off. Flat timing of the cluster on P9
+with no violation; without a full sign-off, `signoff --only
+slack,electrical,clocks` on it reads hold met everywhere (+8.4 ps), no slew
+pin, port skew met, setup -5.7 ps and P8's clock slew (78.8 ps at TT). Flat timing of the cluster on P9
 reads setup -55.7 ps and hold -28.4 ps, and the skew through the hierarchy
 123.2 ps against 100 ps. `signoff/pending` lists every open item with its figure. CI passed on
 commit d1f19a0, and `.ci/run` with an empty HOME passed every lane in 17
