@@ -26,15 +26,18 @@ and placed ``TILE_COUNT`` times under the top ``gunma_vep``.
 
 The levels are listed below.
 
-========  ===========  ===============================  ==================
-Level     Module       Content                          Planned cells
-========  ===========  ===============================  ==================
-Top       gunma_vep    stream ports, FIFOs, sequencing  15,000 of its own
-Tile      vep_tile     one column of the strip          22,000
-========  ===========  ===============================  ==================
+========  ===========  ===============================  ========================
+Level     Module       Content                          Cells
+========  ===========  ===============================  ========================
+Top       gunma_vep    stream ports, FIFOs, sequencing  about 18,000 of its own
+Tile      vep_tile     one column of the strip          about 35,000
+Cluster   gunma_vep    top and 16 tiles                 about 579,000
+========  ===========  ===============================  ========================
 
 The tile count is the parameter ``TILE_COUNT`` of ``gunma_vep``. It takes
-whole tile rows of four, so 12 or 16, and is 16 as built (section 12.1).
+whole tile rows of four, so 12 or 16, and is 16 as built (section 12.1). The
+sizes are those measured at the first synthesis, which replace the first
+estimate of 22,000 cells a tile and 15,000 for the top.
 
 2 Numbers and formats
 =====================
@@ -1064,8 +1067,10 @@ nearer 370,000 cells, which is 16 only while a tile has fewer than about
 25,400 cells. The tile synthesizes to 35,021 cells and the top's own logic to
 18,121, so the rule gives 12 tiles (about 438,000 cells against 579,000 for
 16). ``TILE_COUNT`` is kept at 16, because the throughput target of 16 cells
-per 8 cycles needs 16 tiles, and 12 tiles give 12. The counts are recorded in
-the run table of the block.
+per 8 cycles needs 16 tiles, and 12 tiles give 12. The block therefore takes
+the measured sizes as its plan: a tile of about 35,000 cells and a cluster of
+about 579,000. Nothing is added or removed to move the count toward the first
+estimate. The counts are recorded in the run table of the block.
 
 12.2 Static drop
 ----------------
@@ -1078,14 +1083,15 @@ pad. The macro expects its VDD bumps at (25 + 50i, 25 + 50j) um and its VSS
 bumps at (50i, 50j) um from its origin. VSS pads on the south and west edges
 feed the macro through the part of the pad that lies over it.
 
-Each SRAM macro is taken at 2.5 mW (*Quantized Gemmini: A Design Space
+The budget assumes 2.5 mW per SRAM macro (*Quantized Gemmini: A Design Space
 Exploration of Integer Precision in DNN Acceleration*, section 5.5). The
-kit's SRAM Liberty carries about 5.5 mW of its own, and sign-off adds the
-2.5 mW to it, so the drop is analysed at 8.0 to 8.15 mW per SRAM and the grid
-(section 9.2) is sized for that. Each tile is loaded with its
-own power from the sustained workload, and the tile's own analysis places its
-sources where the top's via stacks land. Figures that rest on the SRAM's
-typical-only view are estimates.
+analysis loads each SRAM with the power of the kit's SRAM Liberty instead,
+which is above that figure: 1.345 pJ on each edge of both clock pins and
+0.129 mW of leakage, about 5.5 mW at 1 GHz. No further macro power is added.
+Each tile is loaded with the power of its own sign-off run. The tile's own
+analysis takes that power over the sustained part of its workload and feeds
+the tile only where the top's via stacks land on its straps. Figures that rest
+on the SRAM's typical-only view are estimates.
 
 12.3 SLVT share
 ---------------

@@ -15,9 +15,11 @@ ir_drop_pct = 2.5
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# Row-staging SRAMs carry no power tables
-[power]
-macro_mw.fakeregfile_128x64 = 2.5
+# Static drop assumes 2.5 mW per row-staging SRAM. The kit's SRAM Liberty
+# already charges about 5.5 mW at 1 GHz (1.345 pJ on each edge of both clock
+# pins, 0.129 mW leakage), and power.macro_mw would add to that, so no extra
+# macro power is set: each SRAM is loaded with its Liberty power, above the
+# 2.5 mW assumed. Each tile is loaded with its own run's power.
 
 # =============================================================================
 # Clocks by mode
@@ -83,3 +85,8 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_cells_per_8_cycles"
 min    = 16.0
+
+# Outline fixed at RTL freeze from 57% tile utilization: 451.008 x 507.6 um
+[[goal]]
+figure = "die_area_um2"
+max    = 228932

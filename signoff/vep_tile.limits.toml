@@ -30,3 +30,12 @@ name           = "core_clk"
 modes          = ["scan_shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# Outline fixed at RTL freeze from 57% utilization: 100.656 x 99.36 um
+[[goal]]
+figure = "die_area_um2"
+max    = 10001.2
