@@ -96,8 +96,8 @@ from the bumps to every pin of the top.
 
 Scan is full scan with muxed-D flops (``SDFHx1``) in 8 chains from
 ``scan_in[c]`` to ``scan_out[c]``, shifted with ``scan_en`` high. Each chain
-runs up through the four tiles of column c / 2 and back, then through the
-top's own flops of one strip. ``SDFHx1`` has only an inverted output, so each
+runs through the top's own flops of one strip, then up through the four tiles
+of column c / 2 and back. ``SDFHx1`` has only an inverted output, so each
 chain inverts at every flop. The chain lengths are recorded with each run
 in ``runs/``. Clock gates open while ``scan_en`` is high.
 

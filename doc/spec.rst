@@ -816,11 +816,13 @@ The only clock is ``clk``, named ``core_clk`` in every SDC: 1.0 GHz in mode
 Scan is full scan with muxed-D scan flops (``SDFHx1``). The tile has four
 chains, two running north and two running south, declared in its RTL as ports.
 At the top each tile column carries two chains that run up through its tiles
-and back down, and the top's own registers join them between the tile row 0
-exit and ``scan_out``, for 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``).
-Chain c enters tile (0, c / 2) at ``south_scan_in[c % 2]``, so the tile
-inputs keep the drivers of the RTL, and the top's flops are split west to
-east into eight strips of equal count. ``SDFHx1`` has only an inverted
+and back down, and the top's own registers join them between ``scan_in`` and
+the tile row 0 entry, for 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``).
+Chain c runs through the top's flops of strip c and enters tile (0, c / 2) at
+``south_scan_in[c % 2]``, and the tile chain's exit drives ``scan_out[c]`` as
+in the RTL. The port so reaches a top flop rather than a tile input, whose
+hold delay cells leave no room for the port's 400 ps budget. The top's flops
+are split west to east into eight strips of equal count. ``SDFHx1`` has only an inverted
 output, so a chain inverts at every flop. ``scan_en`` is 0 by case analysis in
 ``func`` and free in ``scan_shift``. Clock gates take ``scan_en`` on their test
 enable.

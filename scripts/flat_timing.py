@@ -137,12 +137,12 @@ def main():
     # Summary
     print()
     print(f"{'mode':<11} {'corner':<7} {'setup WNS':>10} {'setup TNS':>12} {'failing':>8} "
-          f"{'hold WNS':>10} {'hold TNS':>12} {'failing':>8} {'minutes':>8}")
+          f"{'hold WNS':>10} {'hold TNS':>12} {'failing':>8} {'SI off':>7} {'minutes':>8}")
     for (mode, corner), figures in results.items():
         print(f"{mode:<11} {corner:<7} {figures['setup_wns']:>10.1f} {figures['setup_tns']:>12.1f} "
               f"{int(figures['setup_failing']):>8} {figures['hold_wns']:>10.1f} {figures['hold_tns']:>12.1f} "
-              f"{int(figures['hold_failing']):>8} {figures['minutes']:>8.1f}")
-    print("(slack in ps)")
+              f"{int(figures['hold_failing']):>8} {int(figures['si_disabled']):>7} {figures['minutes']:>8.1f}")
+    print("(slack in ps; SI off counts the tile scan flops whose SI check the mode's case analysis turns off)")
 
     failures = [f"session {name} did not finish" for name in failed_sessions]
     for (mode, corner), figures in results.items():

@@ -105,6 +105,43 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # =============================================================================
+# Scan inputs held off by case analysis
+# =============================================================================
+
+# The kit's scan flop checks SI with two arcs conditioned on SE and a third
+# with no condition, so a constant 0 on SE turns off only the first two. The
+# third is disabled on every tile flop whose SE is at constant 0, because SI
+# is then no functional input, and scan_shift still times it. The top's own
+# scan flops keep it, as sign-off of the top times their SI in every mode.
+proc in_tile {instance} {
+  for {set parent [$instance parent]} {$parent ne "NULL"} {set parent [$parent parent]} {
+    if {[get_property $parent ref_name] eq "vep_tile"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set held_flops {}
+set top_held 0
+foreach flop [all_registers -cells] {
+  set enable [$flop find_pin SE]
+  if {$enable eq "NULL" || [$flop find_pin SI] eq "NULL" || [sta::pin_sim_logic_value $enable] ne "0"} {
+    continue
+  }
+  if {[in_tile $flop]} {
+    lappend held_flops $flop
+  } else {
+    incr top_held
+  }
+}
+if {[llength $held_flops]} {
+  set_disable_timing -from CLK -to SI $held_flops
+}
+puts "flat_timing: SE at 0 on [llength $held_flops] tile scan flops, SI check disabled;\
+      on $top_held top scan flops, SI check kept"
+
+# =============================================================================
 # Slack
 # =============================================================================
 
@@ -119,5 +156,5 @@ foreach {check side} {setup max hold min} {
   set failing [sta::endpoint_violation_count $side]
   lappend figures [format "%s_wns=%.1f %s_tns=%.1f %s_failing=%d" $check $worst $check $total $check $failing]
 }
-lappend figures "unannotated=[llength $unannotated]"
+lappend figures "unannotated=[llength $unannotated]" "si_disabled=[llength $held_flops]"
 puts "flat_timing: [join $figures { }]"

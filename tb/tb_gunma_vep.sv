@@ -150,6 +150,8 @@ module tb_gunma_vep;
   int          fail_count;
   int          first_output_cycle;
   int          last_output_cycle;
+  real         first_output_ns;
+  real         last_input_ns;
 
   // ===========================================================================
   // Reporting
@@ -435,6 +437,7 @@ module tb_gunma_vep;
     if (input_taken) begin
       accepted_index = source_index;
       source_index++;
+      last_input_ns = $realtime;
       source_offer = 1'b0;
     end
 
@@ -469,6 +472,7 @@ module tb_gunma_vep;
             end
             if (first_output_cycle < 0) begin
               first_output_cycle = cycle_count;
+              first_output_ns = $realtime;
             end
             last_output_cycle = cycle_count;
             if (output_beats[sink_index][1024]) begin
@@ -552,6 +556,12 @@ module tb_gunma_vep;
       rate = 16.0 * real'(output_count) / real'(last_output_cycle - first_output_cycle + 1);
       $display("output beats %0d from cycle %0d to %0d", output_count, first_output_cycle, last_output_cycle);
       $display("FIGURE cells_per_8_cycles %.2f", rate);
+
+      // Every tile computes in every slot from before the first output beat
+      // until after the last input beat, so the tile's power window lies
+      // between the two.
+      $display("FIGURE sustained_start_ns %.1f", first_output_ns);
+      $display("FIGURE sustained_end_ns %.1f", last_input_ns);
     end
   endtask
 

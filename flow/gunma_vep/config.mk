@@ -99,6 +99,9 @@ export PDN_TCL     = $(TOP_FLOW)/pdn.tcl
 
 export PLACE_DENSITY  = 0.60
 
+# The nets into several south-row tiles get their buffer trees before repair
+export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
+
 # Chains are stitched after the placement that ignores the ports, before
 # timing-driven placement buffers the scan ports.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
@@ -113,6 +116,13 @@ export POST_GLOBAL_PLACE_TCL         =
 # than the top's registers by the tile's insertion delay.
 export PRE_CTS_TCL  = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# Left to choose, the tree builder clustered the registers of the west and
+# south bands in leaves up to 50 um across (run P10), and 11 register clock
+# pins at the far ends read 69 to 79 ps of slew at TT against 60 ps. Leaves
+# of at most 30 um and 20 sinks keep each leaf wire short.
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE     = 20
 
 # Crossings (row, column) of the tile tree's root and quadrant buffers
 export TILE_CLOCK_ROOT      ?= 1 1
