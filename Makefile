@@ -76,17 +76,23 @@ TILE_FINAL   = $(abspath $(BUILD))/flow_tile/results/asap7/vep_tile/base
 TOP_FINAL    = $(abspath $(BUILD))/flow_top/results/asap7/gunma_vep/base
 FINAL_FILES  = 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.odb
 
+# Run names of the databases that the views come from, for the manifests
+TILE_RUN ?= T10
+TOP_RUN  ?= P11
+
 .PHONY: handoff tile-handoff top-handoff signoff
 
 tile-handoff:
 	$(MAKE) -f flow/vep_tile/tile.mk tile-eco
 	$(call views,$(CURDIR)/flow/vep_tile/config.mk,$(TILE_FINAL)/6_final.odb,$(HANDOFF)/vep_tile,$(abspath $(BUILD))/views_work_tile,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/vep_tile_func.sdc CLOCK_TREE_BUILT=1 SPEF_FILE=$(TILE_FINAL)/6_final.spef)
 	cd $(TILE_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/vep_tile/
+	$(PYTHON) scripts/manifest.py $(HANDOFF)/vep_tile --run $(TILE_RUN)
 
 top-handoff: tile-handoff
 	$(MAKE) -f flow/gunma_vep/top.mk top-eco TILE_VIEWS=$(HANDOFF)/vep_tile
 	$(call views,$(CURDIR)/flow/gunma_vep/config.mk,$(TOP_FINAL)/6_final.odb,$(HANDOFF)/gunma_vep,$(abspath $(BUILD))/views_work_top,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/gunma_vep_func.sdc TILE_VIEWS=$(HANDOFF)/vep_tile CLOCK_TREE_BUILT=1 SPEF_FILE=$(TOP_FINAL)/6_final.spef)
 	cd $(TOP_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/gunma_vep/
+	$(PYTHON) scripts/manifest.py $(HANDOFF)/gunma_vep --run $(TOP_RUN)
 
 handoff: top-handoff
 

@@ -87,8 +87,9 @@ north-south, 2.0 um wide, with a strap of each net every 6.0 um. The static drop
 assumes each rail's bumps 50 um apart in both directions, VDD bumps at
 (25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um from the macro's
 origin, with 16 um pads. A bump array on another grid must be analysed again.
-Each SRAM is analysed at about 8 mW, its Liberty's own power and the 2.5 mW
-that the specification assumes. The drop budget of 3% per rail is split 0.5% inside the tile and 2.5%
+Each SRAM is analysed at the power of the kit's SRAM Liberty, about 5.5 mW at
+1 GHz, which is above the 2.5 mW that the specification assumes, and each
+tile at the power of its own sign-off run. The drop budget of 3% per rail is split 0.5% inside the tile and 2.5%
 from the bumps to every pin of the top.
 
 6 Test

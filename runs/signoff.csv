@@ -15,6 +15,8 @@ gunma_vep,timed_endpoints,44924
 gunma_vep,wire_length_um,567344
 vep_tile,bench_cells_per_8_cycles,16
 vep_tile,bench_cycles,1404
+vep_tile,bench_sustained_end_ns,1040.5
+vep_tile,bench_sustained_start_ns,180.5
 vep_tile,cell_area_um2,5429.88
 vep_tile,core_area_um2,9573.81
 vep_tile,die_area_um2,10001.2
@@ -22,7 +24,7 @@ vep_tile,excepted_endpoints,0
 vep_tile,exceptions,1
 vep_tile,hold_slack_ns,0.005418
 vep_tile,period_ns,1
-vep_tile,power_mw,14.2711
+vep_tile,power_mw,17.7112
 vep_tile,setup_slack_ns,0.003277
 vep_tile,synth_cells,35021
 vep_tile,timed_endpoints,23970
