@@ -117,13 +117,6 @@ export POST_GLOBAL_PLACE_TCL         =
 export PRE_CTS_TCL  = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
-# Left to choose, the tree builder clustered the registers of the west and
-# south bands in leaves up to 50 um across (run P10), and 11 register clock
-# pins at the far ends read 69 to 79 ps of slew at TT against 60 ps. Leaves
-# of at most 30 um and 20 sinks keep each leaf wire short.
-export CTS_CLUSTER_DIAMETER = 30
-export CTS_CLUSTER_SIZE     = 20
-
 # Crossings (row, column) of the tile tree's root and quadrant buffers
 export TILE_CLOCK_ROOT      ?= 1 1
 export TILE_CLOCK_QUADRANTS ?= 1 1  1 2  2 1  2 2

@@ -1,0 +1,219 @@
+.. ===========================================================================
+.. p11_top_band_grid.rst : run P11, band grid and placement-stage fixes
+.. ===========================================================================
+
+=====================================================================
+Run P11: twice the band stacks, and fixes moved into the flow stages
+=====================================================================
+
+1 Runs
+======
+
+The limits now load each SRAM with the power of the kit's SRAM Liberty
+alone, and each level has a goal on its die area. Run P10, the top's last
+routed database, was timed and analysed again under them
+(``signoff run --only power,ir,slack,clocks,electrical``, 6 cores). Its
+drop was then probed with four grids built on P10's placement, and the
+chosen grid went into a new top run, P11, from the floorplan on. P11 also
+carries the fixes of section 5, each at the flow stage that builds the
+structure it changes. The tile was signed off again as run T11, with its
+drop fed at P11's stacks.
+
+2 Run P10 under the new limits
+==============================
+
+Without the added 2.5 mW per SRAM, the power of the top's workload fell
+from 427.0 to 374.4 mW, and the drop from 2.78% and 2.83% to
+
+::
+
+    fail drop/VDD: 2.6226 % (at most 2.5), 18.4 mV at clkbuf_2_2_0_distribute/output_clk (273.888, 13.77)
+    fail drop/VSS: 2.7339 % (at most 2.5), 19.1 mV at input_fifo[7].sram/delaybuf_68_core_clk (273.888, 34.02)
+
+The rest of P10 read as on the day it was routed: setup -5.7 ps at SS, hold
+met (+8.4 ps), no pin over the slew limit, port registers within 50 ps,
+clock slew 78.8 ps at TT on 11 pins. Electrical now passes, and its pending
+row was removed.
+
+3 Cause of the drop
+===================
+
+The worst spans were read from ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``, binned 2 um by 5 um across the south band. The drop
+below is the worst cell in each bin, in mV, for VDD.
+
+======  ======  ======  ======  ======  ======  ======  ======  ======
+y (um)  x 240   x 250   x 264   x 268   x 272   x 274   x 286   x 296
+======  ======  ======  ======  ======  ======  ======  ======  ======
+5-15    8.9     9.2     12.5    13.4    18.4    18.3    1.8     1.5
+25-35   9.4     10.6    12.0    13.3    17.9    17.8    3.9     2.5
+======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The channel between ``input_fifo[6]`` (x 254.6 to 263.0 um) and
+``input_fifo[7]`` (x 275.9 to 284.3 um) sits at 12 to 18 mV on VDD and up to
+19.1 mV on VSS, while the cells just east of ``input_fifo[7]`` see 2 to 4 mV. A VDD bump stands over the channel
+(x 275, y 25), so the M8 and M9 mesh there is near the bump's potential, and
+the drop is local: from M8 down the M3-to-M8 stacks and along the M3 straps.
+The segment currents in ``ir/VDD.current.csv`` show it. The channel, full of
+the distribution tree's clock buffers and the SRAMs' clock delay cells,
+draws 3.36 mA of VDD through its 15 stacks (up to 0.42 mA each), the same
+width east of ``input_fifo[7]`` 0.64 mA (up to 0.15 mA). Every M3 strap of the
+channel does reach M8 at both ends of its spans, so the earlier reading
+that its rails were fed from one end was wrong: a VDD strap at x 274.9 um
+serves the east end. What the channel lacks is stacks for its current.
+
+4 Grid probes
+=============
+
+Each probe removed P10's supply wiring, built a grid from a changed
+``pdn.tcl`` on the same routed placement, and ran ``signoff run --only
+power,ir`` on it (signal wires overlap the new straps, which the analysis
+does not see). Probe v0, the committed grid, reproduced P10's figures.
+
+=====  ============================================  ===========  ===========
+Probe  Grid                                          VDD drop     VSS drop
+=====  ============================================  ===========  ===========
+v0     as P10: M8 pairs every 10.584 um, 2.0 um      2.63%        2.73%
+v1     v0 with 8 rows of cuts a stack in place of 4  2.40%        2.51%
+v2     M8 pairs every 5.292 um, 1.2 um wide          1.94%        1.78%
+v3     v2 with 8 rows of cuts a stack                1.79%        1.62%
+=====  ============================================  ===========  ===========
+
+Grid v2 was taken. It doubles the stacks on every M3 strap and halves the
+M3 between them, for the same pad area on M4 to M7 as v1, and it leaves
+0.56% on VDD. Its M8 pitch is a twentieth of the tile rows' pitch, so one
+pair in twenty still falls in each channel crossing. In v2 the worst VDD
+bin of the channel reads 13.6 mV.
+
+5 Changes in run P11
+====================
+
+- ``flow/gunma_vep/pdn.tcl``: grid v2.
+- ``flow/gunma_vep/scan_stitch.tcl``: each chain enters through the top's
+  flops of its strip and ends in its tile chain. Sign-off's full slack list
+  of P10 held ``scan_in[7]`` into tile (0, 3) ``south_scan_in[1]`` at
+  -2.1 ps: the port drives the tile pin through one buffer, and the tile's
+  view puts 141 ps of setup behind its input hold cells.
+- ``flow/gunma_vep/pre_resize.tcl``: every net that the top drives into
+  several tiles gets a buffer beside each tile pin and one between each
+  pair of neighbouring pins before ``repair_design``. In P8 to P10 these
+  configuration and control nets became 2-load chains of 90 to 153 um whose
+  far pins broke the slew limit until the ECO added a buffer at each pin.
+  On P11's placement the hook built 125 pin buffers and 62 pair buffers on
+  52 nets.
+- ``flow/gunma_vep/pre_global_route.tcl``: every tile-to-tile link is
+  drawn as a fixed straight wire on its pins' track before global routing.
+  In every routed run, the 12 links that failed pin alignment are exactly
+  those whose track lies on a global-route gcell edge (0.570 um pitch from
+  the origin) at a gcell index of 5 modulo 7. The detailed router moved them
+  off the track in its rip-up passes. A cut-down top with only the tiles and
+  links reproduced the 12 detours and passed with the links drawn first.
+- ``flow/gunma_vep/eco_place_route.tcl``: a net whose buffers reach 256 or
+  more loads over 150 um or more, and that carries a path short of the setup
+  target, is rebuilt as a tree by position (section 6).
+
+The clock tree stage was also run with leaves of at most 30 um and 20
+sinks, to shorten the leaf wires behind the 11 slow clock pins. The
+register balance then did not converge: the leaves spread from 579 to 768
+ps before it and from 749 to 908 ps after six rounds, against 709 to 733 ps
+in P10. The setting was taken out and the stage run again; the slow clock
+pins remain (section 8).
+
+6 The select tree of ``m_axis_tready``
+======================================
+
+The output select fans out to 528 multiplexers along 390 um of the west
+edge. In P10 its buffers ran from the port 40 um north, then 130 um back
+south, four deep (BUFx16f, BUFx6f with 12 loads, BUFx4f with 16 loads,
+BUFx6f with 39 loads), 269 ps from the select gate to the last buffer. The
+ECO step, tried on P10's database without routing, replaced its 36 buffers
+with 29 (a BUFx16f beside the gate, 6 BUFx12f, 22 BUFx6f over 24 loads
+each), 94 ps from the gate. The session's worst setup paths then no longer
+included the output select:
+
+::
+
+    [INFO FLW-0988] eco_place_route: net11870 rebuilt, 36 buffers replaced for 526 loads
+    [INFO FLW-0980] eco_place_route: after the select trees, setup 2.9 ps, hold -60.3 ps, ...
+
+The hold figure is that of the new nets on placement estimates, before the
+stage's hold repair. A first version also regrouped the select gate's
+direct loads and left the gate driving 45 of them (-82.2 ps); the loads
+that the gate reaches without a buffer now stay on it.
+
+7 Run T11: the tile fed at the top's stacks
+===========================================
+
+``flow/vep_tile/power_sources.py`` reads the top's grid, finds every stack
+from a tile's M5 straps to M8, maps it into the tile's coordinates and keeps
+the points that all 16 placements share. It fails on a point that lies on
+no M5 wire of its net, on a placement without stacks, on a missing net and
+on a top given as the tile; each case was run once. On P11's grid each tile
+has 380 VDD and 378 VSS points (180 of each on P10's). The bench now prints
+the sustained window of the workload, from the first output beat (180.5 ns)
+to the last input beat accepted (1040.5 ns); every tile computes a cell in
+every slot from 161.5 to 1137.5 ns.
+
+``signoff run signoff/vep_tile.toml --record`` (6 cores) ended SIGNOFF PASS
+with 27 checks, on run T10's database and GDS:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1915 s
+            note: static, with ideal supplies: VSS at the 378 points of power.sources; VDD at the 380 points of power.sources
+    figures: ... power_mw=17.711 ... setup_slack_ns=0.003277 hold_slack_ns=0.005418
+
+The drop is 0.34% (2.37 mV) against 0.5%, at 17.71 mW over the window
+(14.27 mW over the whole bench). On P10's grid, with 180 points, a probe
+of the same window read VSS at 0.65%, at the tile's north edge, 8.8 um from
+the nearest stack row.
+
+8 Cell growth of the routed top
+===============================
+
+The top synthesizes to 18,121 cells. Run P10's routed database holds 33,716
+standard cells besides taps and fill, counted by the names that each stage
+gives its cells. The classes are listed below.
+
+=========================================  ======  ==========================
+Class                                      Cells   Made by
+=========================================  ======  ==========================
+Synthesized cells                          17,876  synthesis, scan swap
+Tie cells at SRAM and tile inputs          2,660   repair_tie_fanout
+Hold buffers and delay cells               7,623   hold repair, CTS and ECO
+Placement repair buffers                   2,187   repair_design in placement
+Port buffers                               1,268   buffer_ports
+Clock tree (tree builder)                  711     clock_tree_synthesis
+Register tree delay and balance cells      678     post_cts.tcl
+Repeaters of repair_design after the tree  430     CTS and ECO stages
+Tile clock tree                            73      post_cts.tcl
+Setup repair buffers and copies            57      repair_timing
+ECO tile input buffers                     131     eco_place_route.tcl
+ECO clock leaf copies and slew repeaters   19      eco_place_route.tcl
+Scan enable delay cells                    3       post_cts.tcl
+=========================================  ======  ==========================
+
+The hold cells were traced from each chain of them back to its launching
+register and forward to its load. Of 6,025 chains, 3,169 start at a top
+register, 1,448 at an input port and 379 at a tile's ``west_result``
+outputs. Their loads are top registers' D pins (2,821 cells), top
+registers' SI pins (1,632 cells) and SRAM pins (683 cells). The largest
+groups are scan hops inside one register bank, such as
+``distribute/column.slice_data`` to itself (210 chains) and
+``stream_out/skid_data`` to itself (153). The chains are stitched by
+position, so consecutive flops hang on different clock leaves, and a hop of
+one clock-to-output and a short wire needs the leaves' skew and the derate
+on their unshared branches as hold delay. The structural fix is to order
+each chain by clock leaf once the tree is built, which is not yet in the
+flow. Hold cells on paths from the tiles into the top are few (379 chains),
+so the long unshared clock paths between the two trees cost setup margin
+rather than hold cells.
+
+9 Figures not yet measured
+==========================
+
+P11's routing, ECO rounds and sign-off were still running when this record
+was written. The clock slew at TT stays to be solved: in P10 the worst pin
+(82.4 ps at SS) hangs on a leaf whose buffer stands 52 um from it across
+``input_fifo[6]``, on 147 um of wire, a sink that the tree builder's
+default clustering (up to 50 um) gave to that leaf.
