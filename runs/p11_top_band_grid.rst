@@ -112,12 +112,29 @@ bin of the channel reads 13.6 mV.
   more loads over 150 um or more, and that carries a path short of the setup
   target, is rebuilt as a tree by position (section 6).
 
-The clock tree stage was also run with leaves of at most 30 um and 20
+The first clock tree stage of P11 ran with leaves of at most 30 um and 20
 sinks, to shorten the leaf wires behind the 11 slow clock pins. The
 register balance then did not converge: the leaves spread from 579 to 768
 ps before it and from 749 to 908 ps after six rounds, against 709 to 733 ps
 in P10. The setting was taken out and the stage run again; the slow clock
-pins remain (section 8).
+pins remain (section 9). With the default clustering the balance ended
+with the leaves within 20 ps (659 to 679 ps at SS, against 709 to 733 ps in
+P10).
+
+The global route stage then repaired hold on global-route parasitics, which
+read the register leaves behind the balance cells far apart at FF:
+
+::
+
+    [INFO RSZ-0046] Found 2147 endpoints with hold violations.
+      410 |       5 |     771 |            0 |    +0.1% | -77.293 | -27197.824 | distribute/column[1].slice_data[43]$_DFF_P_/SI
+
+The same path met hold on placement estimates after the tree (slack
++0.2 ps at FF), and P8's stage had found 796 endpoints at -44 ps. After 50
+minutes the worst endpoint had not moved and about 27 ns of the negative
+sum remained. The stage was stopped and run again without repair
+(``SKIP_INCREMENTAL_REPAIR`` = 1), leaving slew, setup and hold to the
+placed ECO, which times the extracted wires.
 
 6 The select tree of ``m_axis_tready``
 ======================================

@@ -143,6 +143,13 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
+# No repair on global-route parasitics. On run P11 they read the register
+# leaves behind the balance cells up to 77 ps apart at FF where placement
+# estimates had them within hold, and the hold repair there had worked 2,147
+# endpoints for 50 minutes with the worst unmoved. The placed ECO repairs
+# slew, setup and hold on the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # =============================================================================
 # ECO
 # =============================================================================
