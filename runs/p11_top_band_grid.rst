@@ -134,7 +134,17 @@ The same path met hold on placement estimates after the tree (slack
 minutes the worst endpoint had not moved and about 27 ns of the negative
 sum remained. The stage was stopped and run again without repair
 (``SKIP_INCREMENTAL_REPAIR`` = 1), leaving slew, setup and hold to the
-placed ECO, which times the extracted wires.
+placed ECO, which times the extracted wires. Without the repair, the
+stage's antenna step then stopped with ``ANT-0008`` (no routing found); the
+kit has no antenna rules, and the step is now skipped
+(``SKIP_ANTENNA_REPAIR`` = 1). Global routing itself ended with no overflow
+in either run, at 5.7% of the tracks:
+
+::
+
+    M4             1796925        137425            7.65%             0 /  0 /  0
+    M5             1838631        138455            7.53%             0 /  0 /  0
+    Total         16032707        913289            5.70%             0 /  0 /  0
 
 6 The select tree of ``m_axis_tready``
 ======================================

@@ -150,6 +150,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # slew, setup and hold on the extracted wires.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The kit has no antenna rules, and without the repair above the stage's
+# antenna step found no routing to work on (ANT-0008).
+export SKIP_ANTENNA_REPAIR = 1
+
 # =============================================================================
 # ECO
 # =============================================================================
