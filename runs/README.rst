@@ -400,6 +400,46 @@ run.
      - not run
      - 4,600 own
      - 33,412
+   * - P9
+     - gunma_vep
+     - sign-off, full
+     - -5.8
+     -
+     - -28.4
+     -
+     - passes (470 windows)
+     -
+     -
+   * - P10
+     - gunma_vep
+     - second placed ECO round on P8, sign-off checks under the current limits
+     - -5.7
+     - -0.040
+     - +8.4
+     -
+     - 0 (router)
+     -
+     - 33,716
+   * - T11
+     - vep_tile
+     - sign-off with the drop fed at P11's stacks, SIGNOFF PASS
+     - +3.3
+     -
+     - +5.4
+     -
+     - passes
+     - 5,430
+     - 38,377
+   * - P11
+     - gunma_vep
+     - global route, no repair
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -430,3 +470,5 @@ tiles and 21 SRAMs.
   P7's routed top.
 - ``p9_p10_top_second_eco.rst``: runs P9 and P10, a second placed ECO round
   on P8's routed top, and drc on P8's GDS.
+- ``p11_top_band_grid.rst``: run P11, the band grid with twice the stacks
+  and fixes moved into the flow stages, and run T11.

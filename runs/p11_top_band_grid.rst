@@ -236,8 +236,47 @@ flow. Hold cells on paths from the tiles into the top are few (379 chains),
 so the long unshared clock paths between the two trees cost setup margin
 rather than hold cells.
 
-9 Figures not yet measured
-==========================
+9 The project's own checks on run P10
+=====================================
+
+The flat timing check now applies the func mode's case analysis to the scan
+inputs. The kit's scan flop checks SI with two arcs conditioned on SE and a
+third with no condition, so a constant 0 on SE leaves the third one in
+place: all 72,752 tile flops and 5,136 top flops read SE at 0 in the flat
+session, and their SI was still checked. The check now turns that arc off
+on the tile flops whose SE is at 0, and keeps it on the top's flops, whose
+SI sign-off times in func. Sign-off also times the scan inputs at each
+tile's view, where ``scan_in[7]`` into tile (0, 3) missed by 2.1 ps on P10
+(section 5). The broken input of the check (one tile clocked late through a
+chain of buffers) still fails it, at -680.2 ps. The sessions on P10 with
+run T10's tile read as follows (slack in ps).
+
+==========  ======  =========  =========  =======  ========  =============
+Mode        Corner  Setup WNS  Setup TNS  Failing  Hold WNS  SI checks off
+==========  ======  =========  =========  =======  ========  =============
+func        SS      -30.3      -1,842.5   278      16.2      72,752
+func        FF      161.3      0          0        0.9       72,752
+scan_shift  SS      1,198.9    0          0        16.2      0
+scan_shift  FF      3,175.7    0          0        0.9       0
+==========  ======  =========  =========  =======  ========  =============
+
+Before the change, func at SS read -52.5 ps on 284 endpoints; exactly the
+six SI endpoints went away. The flat check reads ``m_axis_tready`` 24.6 ps
+worse than sign-off because the SDC counts the input budget from the mean
+clock arrival of the registers it sees, and in the flat session that mean
+takes in the tile flops (816.6 ps against 792.0 ps). Data path, capture
+clock, derates and parasitics agree within 0.1 ps. The other worst path,
+from the top into a tile's slice input at -30.3 ps, reads +85.1 ps in
+sign-off, which times it with the tile's view; it was not traced further.
+
+The link check on the same sessions passes: skew through the hierarchy
+98.8 ps at SS, at most 50.6 ps on a link at SS and 24.7 ps at FF, and every
+one of the 6,600 links holds at FF by at least 116.6 ps. The scan shift
+simulation of P10 passes through all 8 chains (9,734 to 9,738 flops each),
+and the four-state reset simulation of its netlist passes.
+
+10 Figures not yet measured
+===========================
 
 P11's routing, ECO rounds and sign-off were still running when this record
 was written. The clock slew at TT stays to be solved: in P10 the worst pin
