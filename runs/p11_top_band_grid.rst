@@ -85,6 +85,17 @@ M3 between them, for the same pad area on M4 to M7 as v1, and it leaves
 pair in twenty still falls in each channel crossing. In v2 the worst VDD
 bin of the channel reads 13.6 mV.
 
+The pictures below show the south band between x 236 and 300 um, with the
+two SRAMs, the cells, the M3 straps (VDD red, VSS blue), the M8 straps
+(outlined) and the cuts from M3 up (black), on P10 and on P11's placement.
+They were drawn by ``flow/gunma_vep/grid_image.py``.
+
+.. image:: img/gunma_vep_p10_band_grid.png
+   :width: 450
+
+.. image:: img/gunma_vep_p11_band_grid.png
+   :width: 450
+
 5 Changes in run P11
 ====================
 
@@ -167,6 +178,11 @@ The hold figure is that of the new nets on placement estimates, before the
 stage's hold repair. A first version also regrouped the select gate's
 direct loads and left the gate driving 45 of them (-82.2 ps); the loads
 that the gate reaches without a buffer now stay on it.
+
+P11's placement is shown below (``flow/gunma_vep/layout_image.py``).
+
+.. image:: img/gunma_vep_p11_placed.png
+   :width: 450
 
 7 Run T11: the tile fed at the top's stacks
 ===========================================
