@@ -143,12 +143,14 @@ read the register leaves behind the balance cells far apart at FF:
 The same path met hold on placement estimates after the tree (slack
 +0.2 ps at FF), and P8's stage had found 796 endpoints at -44 ps. After 50
 minutes the worst endpoint had not moved and about 27 ns of the negative
-sum remained. The stage was stopped and run again without repair
-(``SKIP_INCREMENTAL_REPAIR`` = 1), leaving slew, setup and hold to the
-placed ECO, which times the extracted wires. Without the repair, the
-stage's antenna step then stopped with ``ANT-0008`` (no routing found); the
-kit has no antenna rules, and the step is now skipped
-(``SKIP_ANTENNA_REPAIR`` = 1). Global routing itself ended with no overflow
+sum remained, so the stage was stopped. Run again with no repair at all
+(``SKIP_INCREMENTAL_REPAIR`` = 1), its empty incremental route lost the
+guides: the antenna step stopped with ``ANT-0008`` (no routing found), and
+with that step skipped (the kit has no antenna rules) detailed routing found
+no routes. The stage now repairs slew and setup and leaves hold to the
+placed ECO, which times the extracted wires (``HOLD_SLACK_MARGIN`` = -1000
+on the global route target of ``flow/gunma_vep/top.mk``).
+Global routing itself ended with no overflow
 in either run, at 5.7% of the tracks:
 
 ::

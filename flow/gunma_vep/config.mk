@@ -143,15 +143,7 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
-# No repair on global-route parasitics. On run P11 they read the register
-# leaves behind the balance cells up to 77 ps apart at FF where placement
-# estimates had them within hold, and the hold repair there had worked 2,147
-# endpoints for 50 minutes with the worst unmoved. The placed ECO repairs
-# slew, setup and hold on the extracted wires.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# The kit has no antenna rules, and without the repair above the stage's
-# antenna step found no routing to work on (ANT-0008).
+# The kit has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1
 
 # =============================================================================
