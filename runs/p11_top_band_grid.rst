@@ -293,11 +293,26 @@ one of the 6,600 links holds at FF by at least 116.6 ps. The scan shift
 simulation of P10 passes through all 8 chains (9,734 to 9,738 flops each),
 and the four-state reset simulation of its netlist passes.
 
-10 Figures not yet measured
-===========================
+10 Not yet measured, and what is left
+=====================================
 
 P11's routing, ECO rounds and sign-off were still running when this record
-was written. The clock slew at TT stays to be solved: in P10 the worst pin
-(82.4 ps at SS) hangs on a leaf whose buffer stands 52 um from it across
-``input_fifo[6]``, on 147 um of wire, a sink that the tree builder's
-default clustering (up to 50 um) gave to that leaf.
+was written, so no routed or signed-off figure of P11 is given here.
+
+At global route, P11's setup repair started from -272.0 ps at SS on
+``stream_out/output_data[25]`` with 1,070 endpoints short, against -20.4 ps
+and 139 endpoints in P8's stage; the select trees of ``m_axis_tready`` are
+the worst paths, and the ECO's rebuild of section 6 is the planned fix. Why
+P11's placement of those trees is so much worse than P8's was not traced.
+
+The clock slew at TT stays to be solved. In P10 the worst pin (82.4 ps at
+SS) hangs on a leaf whose buffer stands 52 um from it across
+``input_fifo[6]``, on 147 um of wire. On P11's tree the west band's
+register leaves run 100 um and more along the SRAM column (up to 83 ps at
+SS on placement estimates, 173 clock pins over 50 ps). A cut of each leaf
+into groups of at most 40 um, each group with a copy of the leaf buffer fed
+from the leaf's parent net, was tried on P11's built tree: it took the pins
+over 50 ps from 173 to 32, but left 71.4 ps where the copies load the
+parent net along the whole column, and smaller copies (BUFx6f) made it
+worse. The parent level of those trees has to be built for the column as
+well; this is not yet in the flow.
