@@ -177,7 +177,17 @@ included the output select:
     [INFO FLW-0980] eco_place_route: after the select trees, setup 2.9 ps, hold -60.3 ps, ...
 
 The hold figure is that of the new nets on placement estimates, before the
-stage's hold repair. A first version also regrouped the select gate's
+stage's hold repair.
+
+P11's own placement strung the same select through five buffers of BUFx2
+to BUFx5, with hold buffers of the clock tree stage inside, and global
+route read it at -272.0 ps (section 10). The rebuild was therefore moved
+into ``flow/gunma_vep/select_trees.tcl``, which the placement hook
+(``pre_resize.tcl``) runs on every wide net and the ECO on those short of
+its setup target. On P11's global placement it rebuilt six nets: the two
+selects and their complements in ``stream_out`` (519 to 1,061 loads), the
+tiles' reset ``control_reset_n`` (258 loads) and one more, with 220 buffers
+in all. P11 was run again from placement with it. A first version also regrouped the select gate's
 direct loads and left the gate driving 45 of them (-82.2 ps); the loads
 that the gate reaches without a buffer now stay on it.
 
@@ -302,8 +312,9 @@ was written, so no routed or signed-off figure of P11 is given here.
 At global route, P11's setup repair started from -272.0 ps at SS on
 ``stream_out/output_data[25]`` with 1,070 endpoints short, against -20.4 ps
 and 139 endpoints in P8's stage; the select trees of ``m_axis_tready`` are
-the worst paths, and the ECO's rebuild of section 6 is the planned fix. Why
-P11's placement of those trees is so much worse than P8's was not traced.
+the worst paths. The chain that placement built there is described in
+section 6, and the run was taken back to placement with the trees built by
+position. Its figures after that are not yet measured.
 
 The clock slew at TT stays to be solved. In P10 the worst pin (82.4 ps at
 SS) hangs on a leaf whose buffer stands 52 um from it across

@@ -95,3 +95,7 @@ foreach entry $shared_nets {
   }
 }
 utl::info FLW 990 "pre_resize: [llength $shared_nets] nets into several tiles, $pin_buffers pin buffers, $pair_buffers pair buffers"
+
+# Wide select nets, such as those of m_axis_tready, as trees by position
+source [file join [file dirname [info script]] select_trees.tcl]
+build_select_trees {} select_tree_
