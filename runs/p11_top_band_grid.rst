@@ -184,10 +184,11 @@ to BUFx5, with hold buffers of the clock tree stage inside, and global
 route read it at -272.0 ps (section 10). The rebuild was therefore moved
 into ``flow/gunma_vep/select_trees.tcl``, which the placement hook
 (``pre_resize.tcl``) runs on every wide net and the ECO on those short of
-its setup target. On P11's global placement it rebuilt six nets: the two
-selects and their complements in ``stream_out`` (519 to 1,061 loads), the
-tiles' reset ``control_reset_n`` (258 loads) and one more, with 220 buffers
-in all. P11 was run again from placement with it. A first version also regrouped the select gate's
+its setup target. On P11's global placement it rebuilt six nets with 220
+buffers in all: three in ``stream_out`` of 530 to 1,057 loads (the output
+and skid selects among them), the reset ``control_reset_n`` (258 loads) and
+two nets of 519 and 1,061 loads that placement had named ``net6015`` and
+``net5583``. P11 was run again from placement with it. A first version also regrouped the select gate's
 direct loads and left the gate driving 45 of them (-82.2 ps); the loads
 that the gate reaches without a buffer now stay on it.
 
