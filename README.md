@@ -44,8 +44,9 @@ through the hierarchy 98.8 ps and link skew 50.6 ps. Run P11
 (`runs/p11_top_band_grid.rst`) rebuilds the top from the floorplan with a
 grid that doubles the band stacks (1.94% and 1.78% on P10's placement), scan
 chains that enter through the top's flops, buffer trees into the tiles built
-at placement, the tile links drawn straight before routing and the select
-trees of `m_axis_tready` rebuilt in the ECO. `signoff/pending` lists every
+at placement, the tile links drawn straight before routing and the wide select
+nets of `m_axis_tready` built as trees by position; it was still in the
+flow when this was written. `signoff/pending` lists every
 open item with its figure. `.ci/run` with an empty HOME passed every lane in
 22 minutes on a clean clone of commit 5b57e70.
 
