@@ -188,7 +188,19 @@ its setup target. On P11's global placement it rebuilt six nets with 220
 buffers in all: three in ``stream_out`` of 530 to 1,057 loads (the output
 and skid selects among them), the reset ``control_reset_n`` (258 loads) and
 two nets of 519 and 1,061 loads that placement had named ``net6015`` and
-``net5583``. P11 was run again from placement with it. A first version also regrouped the select gate's
+``net5583``. P11 was run again from placement with it. Its global route
+then started setup repair at -95.2 ps on 628 endpoints, against -272.0 ps
+on 1,070 before, and ended at -91.9 ps on 585, the worst on the skid
+selects (``stream_out/skid_data[444]``), with no overflow.
+
+Detailed routing then stopped at once: ``Global routing failed`` (no
+routes). The 6,612 links drawn as fixed wires get no guides from global
+routing, and the stage's check then reads the database as unrouted; the
+same cause had shown as ``ANT-0008`` in the run without repair. A hook
+before detailed routing (``flow/gunma_vep/pre_detail_route.tcl``) now gives
+each such net a guide over its two pins, after which the check passes
+(``grt::have_routes`` 0, then 1, on P11's database), and detailed routing
+was started again from P11's global route. A first version also regrouped the select gate's
 direct loads and left the gate driving 45 of them (-82.2 ps); the loads
 that the gate reaches without a buffer now stay on it.
 
