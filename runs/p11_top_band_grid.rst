@@ -144,12 +144,13 @@ The same path met hold on placement estimates after the tree (slack
 +0.2 ps at FF), and P8's stage had found 796 endpoints at -44 ps. After 50
 minutes the worst endpoint had not moved and about 27 ns of the negative
 sum remained, so the stage was stopped. Run again with no repair at all
-(``SKIP_INCREMENTAL_REPAIR`` = 1), its empty incremental route lost the
-guides: the antenna step stopped with ``ANT-0008`` (no routing found), and
-with that step skipped (the kit has no antenna rules) detailed routing found
-no routes. The stage now repairs slew and setup and leaves hold to the
-placed ECO, which times the extracted wires (``HOLD_SLACK_MARGIN`` = -1000
-on the global route target of ``flow/gunma_vep/top.mk``).
+(``SKIP_INCREMENTAL_REPAIR`` = 1), the stage's antenna step stopped with
+``ANT-0008`` (no routing found), and with that step skipped (the kit has no
+antenna rules) detailed routing found no routes; the cause, read later, was
+the links' missing guides (section 6). The stage now repairs slew and setup
+and leaves hold to the placed ECO, which times the extracted wires
+(``HOLD_SLACK_MARGIN`` = -1000 on the global route target of
+``flow/gunma_vep/top.mk``).
 Global routing itself ended with no overflow
 in either run, at 5.7% of the tracks:
 

@@ -43,10 +43,8 @@ top-cts: top-place
 # Global route repairs slew and setup but not hold. On run P11 its parasitics
 # read the register leaves behind the balance cells up to 77 ps apart at FF
 # where placement estimates had them within hold, and the hold repair had
-# worked 2,147 endpoints for 50 minutes with the worst unmoved. Without any
-# repair, the stage's empty incremental route lost its guides (ANT-0008,
-# then no routes for detailed routing). The placed ECO repairs hold on the
-# extracted wires.
+# worked 2,147 endpoints for 50 minutes with the worst unmoved. The placed
+# ECO repairs hold on the extracted wires.
 top-global-route: top-cts
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=-1000 grt
 
