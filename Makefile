@@ -7,7 +7,7 @@ PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build
 
-.PHONY: all ci model-test cases bench mutants tile-views clean
+.PHONY: all ci model-test cases bench bench12 mutants tile-views clean
 
 all: ci
 
@@ -28,6 +28,11 @@ cases:
 bench:
 	signoff run signoff/gunma_vep.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 	signoff run signoff/vep_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench_tile
+
+# The 12-tile build on its own cases
+bench12:
+	scripts/bench12.sh
+	scripts/bench12.sh --bad
 
 mutants:
 	signoff run signoff/gunma_vep.toml --only mutants --out $(BUILD)/signoff/mutants_top

@@ -444,6 +444,41 @@ CASES = {
 
 
 # -----------------------------------------------------------------------------
+# 12-wide cases
+
+NARROW_COLUMNS = 12
+NARROW_SUFFIX = f"_c{NARROW_COLUMNS}"
+
+
+def rowend_narrow_case():
+    """Single-column strips on both turns of a 12-wide strip (3 to 4 east, 7 to 8 west)."""
+    rng = np.random.default_rng(616)
+    beats = [configuration_beat(plausible_config(rng, 8))]
+    for column in range(2, 10):
+        cells = plausible_cells(rng, 8, 1 / 4)
+        for name in FIELD_NAMES + MEMORY_NAMES:
+            cells[name][:, np.arange(COLUMNS) != column] = 0
+        beats += strip_beats(cells)
+    return beats
+
+
+NARROW_CASES = {f"{name}{NARROW_SUFFIX}": case for name, case in CASES.items()}
+NARROW_CASES[f"rowend{NARROW_SUFFIX}"] = rowend_narrow_case
+CASES.update(NARROW_CASES)
+
+
+def set_columns(name):
+    """Strip width of the named case.
+
+    The case builders and expected() read COLUMNS and BEATS_PER_ROW as module
+    globals, so both are set before each case is built and checked.
+    """
+    global COLUMNS, BEATS_PER_ROW
+    COLUMNS = NARROW_COLUMNS if name in NARROW_CASES else model.TILE_COUNT
+    BEATS_PER_ROW = COLUMNS // 2
+
+
+# -----------------------------------------------------------------------------
 # Writing
 
 def expected(beats):
@@ -478,6 +513,7 @@ def main():
     arguments.directory.mkdir(parents=True, exist_ok=True)
     print(f"{'case':12s} {'in':>6s} {'out':>6s} {'strips':>6s} {'ties':>7s} {'saturated':>9s}")
     for name in arguments.cases or CASES:
+        set_columns(name)
         beats = CASES[name]()
         output, tally = write_case(arguments.directory, name, beats)
         strips = sum(last for last, _ in output)

@@ -24,6 +24,12 @@ tile_function() {
     signoff run signoff/vep_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
 }
 
+# Twelve-tile build on its own cases, and on one broken expected beat
+twelve_tiles() {
+    scripts/bench12.sh
+    scripts/bench12.sh --bad
+}
+
 # Tile flow through global placement, its checks, its views, then the top's
 # synthesis against those views and the early checks of both levels
 flow_lane() {
@@ -78,9 +84,11 @@ tile_function >"$out/tile_function.log" 2>&1 &
 second=$!
 flow_lane >"$out/flow_lane.log" 2>&1 &
 third=$!
+twelve_tiles >"$out/twelve_tiles.log" 2>&1 &
+fourth=$!
 
 status=0
-for job in "$first:top_function" "$second:tile_function" "$third:flow_lane"; do
+for job in "$first:top_function" "$second:tile_function" "$third:flow_lane" "$fourth:twelve_tiles"; do
     if wait "${job%%:*}"; then
         echo "ci: ${job#*:} passed"
     else

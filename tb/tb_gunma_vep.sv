@@ -11,7 +11,7 @@ module tb_gunma_vep;
   // Sizes and limits
   // ===========================================================================
 
-  localparam int TILE_COUNT       = 16;
+  parameter  int TILE_COUNT       = 16;
   localparam int BEATS_PER_ROW    = TILE_COUNT / 2;
   localparam int RECORD_BITS      = 264;
   localparam int RESULT_BITS      = 2 * RECORD_BITS;
@@ -103,6 +103,7 @@ module tb_gunma_vep;
   logic [1025:0] tail_beats   [CASE_DEPTH];
   logic [31:0]   case_lengths [2];
   string         case_folder;
+  string         case_suffix;
   string         case_name;
   string         test_name;
   int            input_count;
@@ -262,7 +263,7 @@ module tb_gunma_vep;
 
   task automatic load_case(string name);
     string stem;
-    stem = {case_folder, "/", name};
+    stem = {case_folder, "/", name, case_suffix};
     $readmemh({stem, ".len.hex"}, case_lengths);
     input_count = int'(case_lengths[0]);
     output_count = int'(case_lengths[1]);
@@ -276,7 +277,7 @@ module tb_gunma_vep;
     if (output_count > 0) begin
       $readmemh({stem, ".out.hex"}, output_beats, 0, output_count - 1);
     end
-    case_name = name;
+    case_name = {name, case_suffix};
   endtask
 
   task automatic start_case(string name);
@@ -294,7 +295,7 @@ module tb_gunma_vep;
     first_output_cycle = -1;
     last_output_cycle = -1;
     $display("case %s: %0d input beats, %0d output beats, from cycle %0d",
-             name, input_count, output_count, cycle_count);
+             case_name, input_count, output_count, cycle_count);
   endtask
 
   // Index of the k-th configuration beat of the case, counted from 0
@@ -762,6 +763,7 @@ module tb_gunma_vep;
     if (!$value$plusargs("cases=%s", case_folder)) begin
       case_folder = "tests/cases";
     end
+    case_suffix = (TILE_COUNT == 16) ? "" : $sformatf("_c%0d", TILE_COUNT);
     random_state = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b);
     if (random_state == 0) begin
       random_state = 32'h1;
