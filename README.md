@@ -57,6 +57,7 @@ behind them (`runs/`).
 |---|---|---|---|
 | Throughput | 16 cells per 8 cycles | 16.00 (`FIGURE cells_per_8_cycles`) | bench `test=workload` |
 | Bench, 11 runs bit-exact | BENCH PASS | all pass, about 3 s together | `signoff --only bench`, both levels |
+| 12-tile build, 11 runs bit-exact | BENCH PASS (`TILE_COUNT` takes 12 or 16) | all pass, 29 s with the build | `scripts/bench12.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
 | Tile size | about 35,000 cells, the size measured at the first synthesis and taken as the plan | 35,021 at synthesis, 38,377 routed | T10 |
@@ -94,8 +95,6 @@ Known weaknesses:
 
 - The result slice's valid bit is driven by every tile and read by nothing in
   the top, so a mutant there cannot be caught at the ports (`runs/m1_mutants.rst`).
-- The 12-tile build elaborates and passed the top's unit benches with a tile
-  stub only; no bench case is 12 cells wide.
 - Back-to-back strips start without a drain only while the input FIFO holds
   9 rows of the next strip; it holds at most 10 waiting rows, so the margin
   is one row (specification, section 5.3).
@@ -154,7 +153,8 @@ through global placement with its constraint, macro and supply checks;
 `signoff run --early` on both levels; the project's floorplan and scan check,
 which must also fail on the unstitched floorplan; and the scan shift and
 four-state reset simulations of the stitched tile, each of which must also
-fail on a broken copy. A run of `.ci/run` with an empty HOME on a clean clone
+fail on a broken copy; and the 12-tile bench (`scripts/bench12.sh`), which
+must also fail on a flipped expected bit. A run of `.ci/run` with an empty HOME on a clean clone
 of commit 5b57e70 passed every lane in 22 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
