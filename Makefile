@@ -85,7 +85,7 @@ FINAL_FILES  = 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.odb
 TILE_RUN ?= T10
 TOP_RUN  ?= P11
 
-.PHONY: handoff tile-handoff top-handoff signoff
+.PHONY: handoff tile-handoff top-handoff top-views tile-signoff signoff
 
 tile-handoff:
 	$(MAKE) -f flow/vep_tile/tile.mk tile-eco
@@ -93,8 +93,11 @@ tile-handoff:
 	cd $(TILE_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/vep_tile/
 	$(PYTHON) scripts/manifest.py $(HANDOFF)/vep_tile --run $(TILE_RUN)
 
-top-handoff: tile-handoff
-	$(MAKE) -f flow/gunma_vep/top.mk top-eco TILE_VIEWS=$(HANDOFF)/vep_tile
+top-handoff: tile-handoff top-views
+
+# The top's flow and views alone, for a run beside the tile's sign-off
+top-views:
+	$(MAKE) -j1 -f flow/gunma_vep/top.mk top-eco TILE_VIEWS=$(HANDOFF)/vep_tile
 	$(call views,$(CURDIR)/flow/gunma_vep/config.mk,$(TOP_FINAL)/6_final.odb,$(HANDOFF)/gunma_vep,$(abspath $(BUILD))/views_work_top,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/gunma_vep_func.sdc TILE_VIEWS=$(HANDOFF)/vep_tile CLOCK_TREE_BUILT=1 SPEF_FILE=$(TOP_FINAL)/6_final.spef)
 	cd $(TOP_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/gunma_vep/
 	$(PYTHON) scripts/manifest.py $(HANDOFF)/gunma_vep --run $(TOP_RUN)
@@ -102,9 +105,18 @@ top-handoff: tile-handoff
 handoff: top-handoff
 
 # Every level rebuilt to GDS, then the sign-off command and the project's
-# own checks on the final databases
-signoff: handoff
-	scripts/signoff.sh $(HANDOFF)
+# own checks on the final databases. The tile's sign-off (6 cores) runs
+# beside the top's flow (8 cores) once the tile's views are written.
+TILE_SIGNOFF_CORES ?= 6
+tile-signoff:
+	mkdir -p $(BUILD)/signoff
+	-signoff run signoff/vep_tile.toml --out $(BUILD)/signoff/vep_tile -j $(TILE_SIGNOFF_CORES) >$(BUILD)/signoff/vep_tile.log 2>&1
+	grep -h "^SIGNOFF" $(BUILD)/signoff/vep_tile.log
+
+signoff:
+	$(MAKE) tile-handoff
+	$(MAKE) -j2 tile-signoff top-views
+	scripts/signoff.sh $(HANDOFF) --tile-done
 
 # =============================================================================
 # Continuous integration

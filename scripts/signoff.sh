@@ -11,6 +11,7 @@ cd "$(dirname "$0")/.."
 tile=build/flow_tile/results/asap7/vep_tile/base
 top=build/flow_top/results/asap7/gunma_vep/base
 handoff=${1:-build/handoff}
+tile_done=${2:-}
 out=build/signoff_checks
 rm -rf "$out"
 mkdir -p "$out"
@@ -43,8 +44,15 @@ check_fails() {
 # Sign-off command, tile first
 # =============================================================================
 
-check signoff_tile signoff run signoff/vep_tile.toml --out build/signoff/vep_tile -j 8
-check signoff_top  signoff run signoff/gunma_vep.toml --out build/signoff/gunma_vep -j 8 -D tile="$handoff/vep_tile"
+# With --tile-done the tile's run has already been made beside the top's
+# flow (make signoff), and its log is read here.
+if [ "$tile_done" = --tile-done ]; then
+    cp build/signoff/vep_tile.log "$out/signoff_tile.log" || echo "no tile sign-off log" >"$out/signoff_tile.log"
+    check signoff_tile grep -q "^SIGNOFF PASS" "$out/signoff_tile.log"
+else
+    check signoff_tile signoff run signoff/vep_tile.toml --out build/signoff/vep_tile -j 8
+fi
+check signoff_top signoff run signoff/gunma_vep.toml --out build/signoff/gunma_vep -j 14 -D tile="$handoff/vep_tile"
 grep -h "^SIGNOFF" "$out/signoff_tile.log" "$out/signoff_top.log"
 
 # =============================================================================
