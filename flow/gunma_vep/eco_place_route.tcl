@@ -350,6 +350,7 @@ dict for {name net} $touched {
 utl::info FLW 983 "eco_place_route: [dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+source $::env(PRE_DETAIL_ROUTE_TCL)
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log \

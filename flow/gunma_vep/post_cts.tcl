@@ -213,4 +213,5 @@ set latencies [dict values [tile_latencies]]
 utl::info FLW 937 [format "post_cts: tile pins from %.1f to %.1f ps at SS" \
   [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 
+source [file join [file dirname [info script]] scan_order.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]

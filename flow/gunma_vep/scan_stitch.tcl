@@ -11,7 +11,9 @@
 # view, and straight from scan_in[7] it missed setup by 2.1 ps at SS in run
 # P10. The flops are split west to east into eight strips of equal count.
 # Each strip is walked south along its eastern half and back north along its
-# western half, so that the chain ends near the tile row.
+# western half, so that the chain ends near the tile row. Each flop keeps its
+# chain and place as properties, which scan_order.tcl reads once the clock
+# tree is built.
 
 set block [ord::get_db_block]
 
@@ -66,9 +68,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
   # scan input
   $entry disconnect
   set net $port_net
+  set order 0
   foreach flop [concat $east $west] {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $net
+    odb::dbIntProperty_create $inst scan_chain $chain
+    odb::dbIntProperty_create $inst scan_order $order
+    incr order
     set output [$inst findITerm QN]
     set net [$output getNet]
     if {$net eq "NULL"} {
