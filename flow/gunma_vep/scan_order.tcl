@@ -9,7 +9,8 @@
 # therefore regrouped after the tree, so that the flops of one leaf follow
 # each other: the leaves in the mean order of their flops in the stitched
 # chain, the flops of a leaf in their stitched order. A chain keeps its
-# entry net, its flops and its exit buffer, so its length does not change.
+# entry net, its flops and its path into the tile, so its length does not
+# change.
 
 set block [ord::get_db_block]
 set chains [dict create]
@@ -42,6 +43,42 @@ proc leaf_hops {flops} {
   return $hops
 }
 
+# The load on the last stitched flop's output that leads, through buffers
+# only, to the chain's tile scan input moves to the given net. Placement may
+# have replaced the stitch's exit buffer, so the path is traced back from
+# the tile pins.
+proc exit_load {chain last net} {
+  set tile_master [[ord::get_db] findMaster vep_tile]
+  foreach tile [[ord::get_db_block] getInsts] {
+    if {[$tile getMaster] ne $tile_master} {
+      continue
+    }
+    foreach iterm [$tile getITerms] {
+      if {![string match south_scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set load $iterm
+      while {1} {
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        if {$inst eq $last} {
+          $load disconnect
+          $load connect $net
+          return
+        }
+        if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
+          break
+        }
+        set load [$inst findITerm A]
+      }
+    }
+  }
+  utl::error FLW 954 "scan_order: no path from [$last getName] to a tile scan input for chain $chain"
+}
+
 set hops_before 0
 set hops_after 0
 set leaf_count 0
@@ -69,11 +106,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
   incr hops_after [leaf_hops $regrouped]
   incr leaf_count [dict size $groups]
 
-  # Entry net of the first stitched flop, exit buffer into the tile chain
+  # Entry net of the first stitched flop
   set entry_net [[[lindex [lindex $flops 0] 1] findITerm SI] getNet]
-  set exit_buffer [$block findInst scan_tile_entry_$chain]
-  if {$entry_net eq "NULL" || $exit_buffer eq "NULL"} {
-    utl::error FLW 952 "scan_order: chain $chain has no entry net or no exit buffer"
+  if {$entry_net eq "NULL"} {
+    utl::error FLW 952 "scan_order: chain $chain has no entry net"
   }
 
   foreach flop $regrouped {
@@ -85,12 +121,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  set exit_input [$exit_buffer findITerm A]
-  $exit_input disconnect
-  $exit_input connect $net
-  set last [[lindex [lindex $regrouped end] 1] getBBox]
-  $exit_buffer setLocation [$last xMin] [$last yMin]
-  $exit_buffer setPlacementStatus PLACED
+
+  # The last stitched flop's output now feeds the new last flop's
+  exit_load $chain [lindex [lindex $flops end] 1] $net
 }
 
 detailed_placement
