@@ -87,6 +87,14 @@ check_fails flat_timing_broken python3 scripts/flat_timing.py --top "$out/flat_l
 check_fails link_skew_broken python3 scripts/link_skew.py "$out/flat_late"
 
 # =============================================================================
+# Timing views against the routed netlists
+# =============================================================================
+
+check model_check_tile python3 scripts/model_check.py vep_tile --handoff "$handoff/vep_tile" --out "$out/model_check"
+check model_check_top  python3 scripts/model_check.py gunma_vep --handoff "$handoff/gunma_vep" --tile-views "$handoff/vep_tile" --out "$out/model_check"
+check model_check_broken python3 tests/cases/model_check_bad.py vep_tile slow --handoff "$handoff/vep_tile" --out "$out/model_check/bad"
+
+# =============================================================================
 # Scan shift and four-state reset simulations
 # =============================================================================
 
