@@ -67,9 +67,18 @@ top-final: top-route $(TILE_MERGE_GDS)
 # timed on placement estimates (run P10). The last misses are closed by
 # flavor swaps, and the final report and GDS are then written again.
 # The swaps change the database they read, so they run once for each routing.
-TOP_ECO_DONE = $(TOP_RESULTS)/7_eco.done
+# The ECO stages rewrite 6_1_fill.odb, so the routed database is kept at the
+# chain's start and put back when an interrupted chain runs again.
+TOP_ECO_DONE  = $(TOP_RESULTS)/7_eco.done
+TOP_ECO_START = $(TOP_RESULTS)/7_eco.started
+TOP_ROUTED    = $(TOP_RESULTS)/6_1_fill_routed.odb
 top-eco: top-final
 	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_ECO_DONE) ]; then \
+	  if [ -f $(TOP_ECO_START) ] && [ $(TOP_ECO_START) -nt $(TOP_RESULTS)/5_route.odb ]; then \
+	    cp $(TOP_ROUTED) $(TOP_RESULTS)/6_1_fill.odb; \
+	  else \
+	    cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ROUTED) && touch $(TOP_ECO_START); \
+	  fi && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_align.tcl RUN_LOG_NAME_STEM=7_eco_clock_align && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_place_route.tcl RUN_LOG_NAME_STEM=7_eco_place_route && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \

@@ -66,9 +66,17 @@ tile-final: tile-route
 # Setup misses left after routing are closed by threshold-voltage swaps on the
 # filled database, and the final report and GDS are then written again. The
 # swaps change the database they read, so they run once for each routing.
-TILE_ECO_DONE = $(TILE_RESULTS)/7_eco.done
+# An interrupted ECO runs again from the routed database kept at its start.
+TILE_ECO_DONE  = $(TILE_RESULTS)/7_eco.done
+TILE_ECO_START = $(TILE_RESULTS)/7_eco.started
+TILE_ROUTED    = $(TILE_RESULTS)/6_1_fill_routed.odb
 tile-eco: tile-final
 	if [ ! -f $(TILE_ECO_DONE) ] || [ $(TILE_RESULTS)/5_route.odb -nt $(TILE_ECO_DONE) ]; then \
+	  if [ -f $(TILE_ECO_START) ] && [ $(TILE_ECO_START) -nt $(TILE_RESULTS)/5_route.odb ]; then \
+	    cp $(TILE_ROUTED) $(TILE_RESULTS)/6_1_fill.odb; \
+	  else \
+	    cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_ROUTED) && touch $(TILE_ECO_START); \
+	  fi && \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco_vt_swap.tcl RUN_LOG_NAME_STEM=7_eco_vt_swap && \
 	  $(ORFS) finish && \
 	  touch $(TILE_ECO_DONE); \
