@@ -7,7 +7,7 @@ PYTHON    ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build
 
-.PHONY: all ci model-test cases bench bench12 mutants tile-views clean
+.PHONY: all ci model-test cases bench bench12 slice-valid mutants tile-views clean
 
 all: ci
 
@@ -33,6 +33,10 @@ bench:
 bench12:
 	scripts/bench12.sh
 	scripts/bench12.sh --bad
+
+# Result-slice valid bits, on the design and on broken tiles
+slice-valid:
+	scripts/slice_valid_check.sh
 
 mutants:
 	signoff run signoff/gunma_vep.toml --only mutants --out $(BUILD)/signoff/mutants_top

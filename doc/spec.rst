@@ -570,8 +570,10 @@ tile (j, 3) from the east (tied to zero by the top) and leaves tile (j, 0) to
 the west. Each tile registers it and loads its own half instead in its
 insertion cycles, so west_result of tile (j, 0) holds cell x half h during
 phase 2x + h + 1 of slot s + 4 (phase 0 of slot s + 5 for x = 3, h = 1). The
-top's capture register loads it at the end of that cycle. The valid bit is set for the halves of a strip row and clear for a
-drain row.
+top's capture register loads it at the end of that cycle. The valid bit
+belongs to the row whose result the slice carries, the lead row of the
+granted slot eight granted slots before the one in which the top captures
+it. It is set for the halves of a strip row and clear for a drain row.
 
 4.9 Lane schedule
 -----------------

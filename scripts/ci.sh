@@ -30,6 +30,11 @@ twelve_tiles() {
     scripts/bench12.sh --bad
 }
 
+# Result-slice valid bits against the bench's own check, and on broken tiles
+slice_valid() {
+    scripts/slice_valid_check.sh
+}
+
 # Tile flow through global placement, its checks, its views, then the top's
 # synthesis against those views and the early checks of both levels
 flow_lane() {
@@ -86,9 +91,11 @@ flow_lane >"$out/flow_lane.log" 2>&1 &
 third=$!
 twelve_tiles >"$out/twelve_tiles.log" 2>&1 &
 fourth=$!
+slice_valid >"$out/slice_valid.log" 2>&1 &
+fifth=$!
 
 status=0
-for job in "$first:top_function" "$second:tile_function" "$third:flow_lane" "$fourth:twelve_tiles"; do
+for job in "$first:top_function" "$second:tile_function" "$third:flow_lane" "$fourth:twelve_tiles" "$fifth:slice_valid"; do
     if wait "${job%%:*}"; then
         echo "ci: ${job#*:} passed"
     else

@@ -95,6 +95,13 @@ Known weaknesses:
 
 - The result slice's valid bit is driven by every tile and read by nothing in
   the top, so a mutant there cannot be caught at the ports (`runs/m1_mutants.rst`).
+  It is kept, because the collection logic takes its rows from the slot
+  count. `scripts/slice_valid_check.sh` binds a check of the bit into the
+  top's bench (`tb/slice_valid_check.sv`): the design passes all 11 runs, and
+  a tile with the bit inverted, stuck high or low, or with its `row_valid`
+  stuck at 1 (sign-off's surviving mutant) fails all 11. Sign-off's own bench
+  may not reach inside the design, so its mutant score still counts that
+  mutant as a survivor.
 - Back-to-back strips start without a drain only while the input FIFO holds
   9 rows of the next strip; it holds at most 10 waiting rows, so the margin
   is one row (specification, section 5.3).
@@ -153,8 +160,9 @@ through global placement with its constraint, macro and supply checks;
 `signoff run --early` on both levels; the project's floorplan and scan check,
 which must also fail on the unstitched floorplan; and the scan shift and
 four-state reset simulations of the stitched tile, each of which must also
-fail on a broken copy; and the 12-tile bench (`scripts/bench12.sh`), which
-must also fail on a flipped expected bit. A run of `.ci/run` with an empty HOME on a clean clone
+fail on a broken copy; the 12-tile bench (`scripts/bench12.sh`), which
+must also fail on a flipped expected bit; and the result-slice valid check
+(`scripts/slice_valid_check.sh`), which must also fail on broken tiles. A run of `.ci/run` with an empty HOME on a clean clone
 of commit 5b57e70 passed every lane in 22 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
