@@ -103,6 +103,7 @@ top-handoff: tile-handoff top-views
 top-views:
 	$(MAKE) -j1 -f flow/gunma_vep/top.mk top-eco TILE_VIEWS=$(HANDOFF)/vep_tile
 	$(call views,$(CURDIR)/flow/gunma_vep/config.mk,$(TOP_FINAL)/6_final.odb,$(HANDOFF)/gunma_vep,$(abspath $(BUILD))/views_work_top,FUNC_SDC_FILE=$(CURDIR)/flow/sdc/gunma_vep_func.sdc TILE_VIEWS=$(HANDOFF)/vep_tile CLOCK_TREE_BUILT=1 SPEF_FILE=$(TOP_FINAL)/6_final.spef)
+	openroad -python scripts/lef_keepout.py $(HANDOFF)/gunma_vep/gunma_vep.lef $(TOP_FINAL)/6_final.odb
 	cd $(TOP_FINAL) && cp $(FINAL_FILES) $(HANDOFF)/gunma_vep/
 	$(PYTHON) scripts/manifest.py $(HANDOFF)/gunma_vep --run $(TOP_RUN)
 

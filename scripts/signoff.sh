@@ -87,6 +87,12 @@ check_fails flat_timing_broken python3 scripts/flat_timing.py --top "$out/flat_l
 check_fails link_skew_broken python3 scripts/link_skew.py "$out/flat_late"
 
 # =============================================================================
+# Keep-out open in the top's abstract
+# =============================================================================
+
+check lef_keepout_broken openroad -python tests/cases/lef_keepout_bad.py "$top/6_final.odb" "$handoff/gunma_vep/gunma_vep.lef" "$out/lef_keepout"
+
+# =============================================================================
 # Timing views against the routed netlists
 # =============================================================================
 
