@@ -13,10 +13,10 @@ The gunma-vep plan was reviewed against the requirements before design work,
 by working concrete cases through it. The findings fall into three classes:
 ordinary operation (O), limits, errors and mode changes (L), and budgets (B).
 A second review of the plan gave the cases R1 to R4. Every fix is now part of
-the block specification, and the section numbers below refer to it. No bench,
-flow or sign-off run has been made yet, so the last column names the run that
-is to cover each case. Bench runs are named by the plusargs of the top-level
-testbench (tb/tb_gunma_vep.sv). The findings are listed below.
+the block specification, and the section numbers below refer to it. The last
+column names the bench run, script or sign-off run that covers each case and
+its result. Bench runs are named by the plusargs of the top-level testbench
+(tb/tb_gunma_vep.sv). The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +101,10 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
      - Row valid bits and strip tags are control state and are cleared by
        reset, and a row without its valid bit reads zero (section 4.5).
      - ``test=reset``, reset inside a strip followed by a new strip
-       (passes). ``signoff run signoff/gunma_vep.toml``, check ``gatesim`` from random
-       starts and from all ones (not yet run).
+       (passes). ``signoff run signoff/vep_tile.toml``, check ``gatesim``
+       from random starts and from all ones (run T12, passes); the same
+       check at the top runs in its full sign-off, which has not yet been
+       run on run P12.
    * - L4
      - medium
      - With a packet between back-to-back strips, the last rows of strip A
@@ -120,8 +122,9 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        ``TILE_COUNT``/2 beats, and a strip is checked in whole rows and
        against its geometry (sections 3.1 and 3.3).
      - ``test=malformed``, a partial row and a row count that disagrees with
-       the geometry (passes). No run at 12 tiles is listed, so the
-       6-beat row is not covered.
+       the geometry (passes). ``scripts/bench12.sh``, the same runs on a
+       12-tile build with 6-beat rows, ``malformed_c12`` among them (all
+       pass).
    * - B1
      - high
      - Hold on a link at FF needs about 78 ps, the sum of 50 ps of skew,
@@ -130,8 +133,10 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
      - The link inputs of the tile carry 85 ps of hold margin at FF, set as
        its minimum input delay. The derivation goes into the timing section
        of the block specification, which follows the first placement.
-     - Flat timing check (not yet built), on every link at FF.
-       ``signoff run signoff/vep_tile.toml``, check ``slack`` (not yet run).
+     - ``scripts/flat_timing.py`` and ``scripts/link_skew.py``, every link
+       at FF (run P10: every link holds by 116.6 ps or more).
+       ``signoff run signoff/vep_tile.toml``, check ``slack`` (run T12,
+       passes).
    * - B2
      - low
      - The cell figure in the limits is twice the estimate of each level, and
@@ -151,9 +156,10 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
        a share of 2.2%.
      - The 3% limit is split into 0.5% for the tile and 2.5% for the top,
        and each bump is modelled as source points over its pad on M9.
-     - ``signoff run signoff/gunma_vep.toml``, check ``ir`` with the bump
-       sources in the configuration of the top, and
-       ``signoff run signoff/vep_tile.toml``, check ``ir`` (not yet run).
+     - ``signoff run signoff/vep_tile.toml``, check ``ir`` (run T12, 0.34%,
+       passes). ``signoff run signoff/gunma_vep.toml``, check ``ir`` with the
+       bump sources in the configuration of the top (run P10: 2.62% and
+       2.73%, open in ``signoff/pending``).
    * - B4
      - medium
      - A tile of 24,000 cells would make the rule of the nearest 370,000
@@ -174,8 +180,9 @@ testbench (tb/tb_gunma_vep.sv). The findings are listed below.
      - The clock tree of the top reaches the tile clock pins earlier by the
        insertion delay of the tile, so every register of the cluster sees
        one arrival.
-     - ``signoff run signoff/gunma_vep.toml``, check ``clocks``. Flat timing
-       check (not yet built), for skew through the hierarchy (not yet run).
+     - ``signoff run signoff/gunma_vep.toml``, check ``clocks`` (port
+       registers within 50 ps on run P10). ``scripts/flat_timing.py``, skew
+       through the hierarchy (run P10: 98.8 ps, passes).
    * - R1
      - high
      - Strip A runs on set 0 and an 8-row strip B on set 1. With

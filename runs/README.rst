@@ -432,9 +432,39 @@ run.
      - 38,377
    * - P11
      - gunma_vep
-     - global route, no repair
+     - global route with the select trees, repair of setup and slew
+     - -91.9
      -
      -
+     - 0
+     -
+     -
+     -
+   * - P11
+     - gunma_vep
+     - routed, lost with the build machine in its ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T12
+     - vep_tile
+     - T10's flow rebuilt on a new machine, SIGNOFF PASS
+     - +3.3
+     -
+     - +5.4
+     -
+     - passes
+     - 5,430
+     - 38,377
+   * - P12
+     - gunma_vep
+     - global route, links left to the router, chains by clock leaf
+     - -44.1
+     - -5.44
      -
      - 0
      -
@@ -472,3 +502,6 @@ tiles and 21 SRAMs.
   on P8's routed top, and drc on P8's GDS.
 - ``p11_top_band_grid.rst``: run P11, the band grid with twice the stacks
   and fixes moved into the flow stages, and run T11.
+- ``p12_top_rebuild.rst``: runs T12 and P12, both levels rebuilt on a new
+  machine, the tile links drawn after global routing and the scan chains
+  regrouped by clock leaf.
