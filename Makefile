@@ -86,8 +86,8 @@ TOP_FINAL    = $(abspath $(BUILD))/flow_top/results/asap7/gunma_vep/base
 FINAL_FILES  = 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.odb
 
 # Run names of the databases that the views come from, for the manifests
-TILE_RUN ?= T10
-TOP_RUN  ?= P11
+TILE_RUN ?= T12
+TOP_RUN  ?= P12
 
 .PHONY: handoff tile-handoff top-handoff top-views tile-signoff signoff
 

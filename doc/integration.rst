@@ -20,8 +20,10 @@ with the same set of views.
 ================
 
 ``make handoff`` writes the views of each level into
-``build/handoff/vep_tile`` and ``build/handoff/gunma_vep``. The files are
-listed below.
+``build/handoff/vep_tile`` and ``build/handoff/gunma_vep``, the tile's first,
+since the top is built on them. Each folder holds a ``MANIFEST`` with the
+size and SHA-256 checksum of every file, the commit and the run it came
+from. The files are listed below.
 
 =========================  ==========================================================
 File                       Contents
@@ -38,26 +40,64 @@ File                       Contents
 ``6_final.odb``            OpenROAD database
 =========================  ==========================================================
 
+The constraints of each mode are ``flow/sdc/NAME_func.sdc`` and
+``flow/sdc/NAME_scan_shift.sdc``. They are the files that sign-off timed,
+and a chip team reads them for the clock, the case analysis of each mode and
+the port budgets. ``NAME_views_CORNER.sdc`` is the ``func`` file without its
+driving cell, from which each timing model was written; it serves to
+reproduce a model. ``6_final.sdc`` is the flow's own copy after routing and
+is not a sign-off file.
+
 The top's GDS holds the tile's via cells under names that begin with
 ``vep_tile_``. Both levels' routers name their generated vias alike (such as
 ``VIA_VIA45_1_2_58_58``) with different shapes, and a merge that keeps one
 cell of each name would change the tile. A chip that merges this GDS with
 other layouts must keep cell names apart in the same way.
 
+3 Timing models
+===============
+
 Each timing model is written in a session with only its own corner loaded and
 from constraints without a driving cell on the clock port, because a session
 with several corners gives the fast model the slow clock-to-output delays.
-Timing at the SRAM pins rests on the kit's typical-only SRAM view with a 10%
-derate, so every figure that includes an SRAM path is an estimate.
+The models carry no derate and no uncertainty. Timing at the SRAM pins rests
+on the kit's typical-only SRAM view with a 10% derate, so every figure that
+includes an SRAM path is an estimate.
 
-3 Ports and placement
+``scripts/model_check.py`` compares each model with timing of the routed
+netlist and its SPEF at the model's corner, at input slews of 0 and 20 ps and
+three output loads, and allows 7 ps on every arc. The tile's models of run
+T12 miss that tolerance at every corner:
+
+=========  ============  =================  ================  =================
+Model      Setup, hold   Clock-to-output    Clock-to-output   Clock insertion
+                         maximum            minimum
+=========  ============  =================  ================  =================
+slow (SS)  within 7.5    -47.9 ps           +28.5 ps          equal
+typ (TT)   within 7.4    -44.4 ps           +27.9 ps          equal
+fast (FF)  within 6.7    -44.2 ps           +31.7 ps          equal
+=========  ============  =================  ================  =================
+
+A negative figure means the model is faster than the netlist. The maximum
+clock-to-output is short on outputs whose driver stands far from the pin
+(``south_fwd_out``, up to 10 fF of wire), because the model does not carry
+that wire's delay. The minimum is long because the model has one table per
+arc, written for the maximum, while the kit's pins have a range of input
+capacitance. A chip that times a tile output against its own logic should
+therefore add about 50 ps to the maximum and take 30 ps off the minimum, or
+time the netlist with its SPEF. Inside the cluster, the tile outputs drive
+neighbour tiles and the top, and the project's flat timing, which reads the
+netlists and SPEF of both levels, covers those paths.
+
+4 Ports and placement
 =====================
 
 The input stream (``s_axis_*``) lies on the south edge on M5, and the output
 stream (``m_axis_*``) on the west edge on M6. ``clk``, ``rst_n`` and
 ``scan_en`` lie on the south edge west of the tile array, and each pair of
 scan ports below the tile column of its chains. The port budgets assume the
-stream's source abutting the south edge and its consumer beyond the west edge:
+stream's source abutting the south edge and its consumer beyond the west edge.
+They are listed below.
 
 =================  ==========================  =====================
 Ports              Constraint                  Value
@@ -67,45 +107,100 @@ Ports              Constraint                  Value
 every stream port  reference                   mean clock arrival
 =================  ==========================  =====================
 
+The budgets count from the mean clock arrival at the top's registers, not
+from the clock port, because the top's registers see the clock about
+730 ps after the port at SS (section 6). A source may present ``s_axis_*``
+at the pins up to 400 ps after that arrival, and the macro drives
+``m_axis_*`` at the pins by 550 ps after it, which leaves the consumer
+450 ps.
+
 The chip's thermal sensor and process monitor go in the keep-out at the
 macro's north-east corner, (411.008, 467.6) to (451.008, 507.6) um from its
-origin. The macro has no cells and no wires below M8 there.
+origin. The macro has no cells and no wires below M8 there. In the abstract
+LEF the obstructions on M1 to M7, on their vias and on the implant layers
+leave the keep-out open, while those on M8 and M9 cover the whole macro.
 
-4 Clock
+5 Stream behaviour
+==================
+
+Both streams are AXI4-Stream with 1,024-bit data. A data beat carries two
+cells, a row is 8 beats and a strip is a packet of rows
+(*gunma-vep viscoelastic propagator*, section 3). With both sides ready the
+cluster takes and gives one beat per cycle on average, 16 cells every 8
+cycles.
+
+A configuration packet is one beat with ``s_axis_tuser`` and
+``s_axis_tlast`` high. It applies to the next strip whose first beat is
+accepted after it. The design holds two configuration sets, and a packet for
+a set still in use is accepted and kept, with ``s_axis_tready`` low behind
+it, until the rows that use that set have left the tiles (sections 3.2
+and 6).
+
+``m_axis_tready`` may stay low for any time. The output FIFO then fills, the
+tiles hold, the input FIFO fills, and ``s_axis_tready`` falls. No beat is
+lost or repeated, and a beat on ``m_axis_tdata`` holds while
+``m_axis_tvalid`` is high. ``m_axis_tready`` reaches only the output and skid
+registers at the port.
+
+6 Clock
 =======
 
-``clk`` is the only clock. The macro's registers see it about 1 ns after the
-port at SS, because the top's tree delays its register branches to match the
-tiles' own insertion delay. The timing model gives the clock-to-output and
-setup values against the port. Scan shift runs on the same port at 100 MHz.
+``clk`` is the only clock, ``core_clk`` in both modes: 1.0 GHz in ``func``
+and 100 MHz in ``scan_shift``. The top's tree delays its register branches
+to match the tiles' own insertion delay, so every register of the cluster
+sees about one arrival. The figures below are from run P12's tree.
 
-5 Power
+============================================  ==========  =======
+Figure                                        SS          Source
+============================================  ==========  =======
+Clock port to the tile clock pins             479-496 ps  P12, clock tree stage
+Clock port to the top's register leaves       720-741 ps  P12, clock tree stage
+Tile's own insertion delay (slow view)        292 ps      T12
+Skew through the hierarchy, flat timing       98.8 ps     P10
+Skew on any tile-to-tile link, flat timing    50.6 ps     P10
+============================================  ==========  =======
+
+The constraints carry 30 ps of setup and 10 ps of hold uncertainty for the
+macro's own trees. A chip adds the jitter of its clock source and the skew of
+its own tree up to ``clk``. The timing models give clock-to-output and setup
+values against the clock port.
+
+7 Power
 =======
 
 The macro is fed from the chip's bumps through its M9 straps, which run
-north-south, 2.0 um wide, with a strap of each net every 6.0 um. The static drop analysis
-assumes each rail's bumps 50 um apart in both directions, VDD bumps at
-(25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um from the macro's
-origin, with 16 um pads. A bump array on another grid must be analysed again.
-Each SRAM is analysed at the power of the kit's SRAM Liberty, about 5.5 mW at
-1 GHz, which is above the 2.5 mW that the specification assumes, and each
-tile at the power of its own sign-off run. The drop budget of 3% per rail is split 0.5% inside the tile and 2.5%
-from the bumps to every pin of the top.
+north-south, 2.0 um wide, with a strap of each net every 6.0 um. The static
+drop analysis assumes each rail's bumps 50 um apart in both directions, VDD
+bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um from the
+macro's origin, with 16 um pads. A bump array on another grid must be
+analysed again. Each SRAM is analysed at the power of the kit's SRAM Liberty,
+about 5.5 mW at 1 GHz, which is above the 2.5 mW that the specification
+assumes, and each tile at the power of its own sign-off run (17.71 mW, run
+T12). The drop budget of 3% per rail is split 0.5% inside the tile and 2.5%
+from the bumps to every pin of the top. The tile reads 0.34% (run T12); the
+top's figures are in the README.
 
-6 Test
-======
-
-Scan is full scan with muxed-D flops (``SDFHx1``) in 8 chains from
-``scan_in[c]`` to ``scan_out[c]``, shifted with ``scan_en`` high. Each chain
-runs through the top's own flops of one strip, then up through the four tiles
-of column c / 2 and back. ``SDFHx1`` has only an inverted output, so each
-chain inverts at every flop. The chain lengths are recorded with each run
-in ``runs/``. Clock gates open while ``scan_en`` is high.
-
-7 Reset
+8 Reset
 =======
 
 ``rst_n`` is synchronous and active low and must be held low for at least one
-clock cycle with the clock running. ``s_axis_tready`` and ``m_axis_tvalid``
-stay low until every tile is out of reset, five cycles after ``rst_n`` rises.
-Section 7 of the specification gives the full behaviour.
+clock cycle with the clock running. The macro registers it and stays in reset
+while any of its last five samples is low. ``s_axis_tready`` and
+``m_axis_tvalid`` are low during that time, and every tile leaves reset in
+the same cycle as the top. A beat offered in the fifth cycle after the first
+cycle with ``rst_n`` high is the first that can be accepted. Only control
+state is reset, a strip in flight is lost, and both configuration sets
+become invalid, so the first packet after reset must precede the first
+strip (specification, section 7).
+
+9 Test
+======
+
+Scan is full scan with muxed-D flops (``SDFHx1``) in 8 chains from
+``scan_in[c]`` to ``scan_out[c]``, shifted at 100 MHz with ``scan_en`` high.
+Chain c runs through 642 of the top's own flops, then into tile (0, c / 2)
+at ``south_scan_in[c % 2]``, up through the four tiles of that column and
+back, and leaves on ``scan_out[c]``. ``SDFHx1`` has only an inverted
+output, so each chain inverts at every flop. Clock gates open while
+``scan_en`` is high. The chains contain every flop of the tiles and of the
+top; the SRAMs are not on them.
