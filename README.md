@@ -22,33 +22,37 @@ The design is **not signed off**. The RTL and testbench are frozen at commit
 b113f9e, with the outline of specification section 9.3: tile die 100.656 x
 99.36 um, top die 451.008 x 507.6 um.
 
-The tile is signed off: its latest full `signoff run` (run T11,
-`runs/p11_top_band_grid.rst`) ends SIGNOFF PASS on run T10's database and
-GDS (`runs/t10_tile_slew_eco.rst`), with setup +3.3 ps and hold +5.4 ps at
-every mode and corner, and DRC, LVS, equivalence, clocks, slew, IR drop,
+The tile is signed off. The build machine was replaced, and both levels were
+rebuilt from the committed files. The tile's rebuild, run T12
+(`runs/p12_top_rebuild.rst`), repeated run T10 line for line, and its full
+`signoff run --record` ends SIGNOFF PASS with setup +3.3 ps and hold +5.4 ps
+at every mode and corner, and DRC, LVS, equivalence, clocks, slew, IR drop,
 gate-level simulation, coverage and mutants among its 27 passed checks. Its
 static drop is taken where the top's via stacks land on its straps, over the
 sustained part of the workload, and reads 0.34% against 0.5%. The project's
 own checks on the tile (floorplan, scan shift, reset) pass on T10's database.
+The tile's timing views miss the project's own 7 ps agreement with the
+routed netlist (`scripts/model_check.py`): clock-to-output is up to 47.9 ps
+short at SS on outputs with long wires to the pin.
 
 The top's latest routed database is run P10 (`runs/p9_p10_top_second_eco.rst`),
-the second placed ECO round over run P8. Its last full `signoff run` (on P9,
-the same placement) passed 24 checks, drc and LVS among them. Timed and
-analysed again under the current limits, P10 holds hold at every mode and
-corner (+8.4 ps), keeps every pin within the slew and capacitance limits and
-every port register within 50 ps of the mean, and leaves open setup -5.7 ps
-at SS (`m_axis_tready` and `scan_in[7]`), clock slew of 78.8 ps at TT on 11
-pins, and a static drop of 2.62% (VDD) and 2.73% (VSS) against 2.5%. Flat
-timing of the cluster on P10 reads setup -30.3 ps and hold +0.9 ps, skew
-through the hierarchy 98.8 ps and link skew 50.6 ps. Run P11
-(`runs/p11_top_band_grid.rst`) rebuilds the top from the floorplan with a
-grid that doubles the band stacks (1.94% and 1.78% on P10's placement), scan
-chains that enter through the top's flops, buffer trees into the tiles built
-at placement, the tile links drawn straight before routing and the wide select
-nets of `m_axis_tready` built as trees by position; it was still in the
-flow when this was written. `signoff/pending` lists every
-open item with its figure. `.ci/run` with an empty HOME passed every lane in
-22 minutes on a clean clone of commit 5b57e70.
+lost with the old build machine. Its last full `signoff run` (on P9, the same
+placement) passed 24 checks, drc and LVS among them. Timed and analysed again
+under the current limits, P10 held hold at every mode and corner (+8.4 ps),
+kept every pin within the slew and capacitance limits and every port
+register within 50 ps of the mean, and left open setup -5.7 ps at SS
+(`m_axis_tready` and `scan_in[7]`), clock slew of 78.8 ps at TT on 11 pins,
+and a static drop of 2.62% (VDD) and 2.73% (VSS) against 2.5%. Flat timing
+of the cluster on P10 read setup -30.3 ps and hold +0.9 ps, skew through the
+hierarchy 98.8 ps and link skew 50.6 ps. Run P11 (`runs/p11_top_band_grid.rst`)
+rebuilt the top with a grid that doubles the band stacks (1.94% and 1.78% on
+P10's placement) and was lost in its ECO. Run P12 rebuilds the top on T12's
+views with P11's fixes, the tile links drawn as routed wires after global
+routing, and the scan chains regrouped by clock leaf after the tree (3,091
+hops between leaves down to 451). Its global route ends with no overflow and
+setup -44.1 ps on 335 endpoints, against -91.9 ps on 585 in P11.
+`signoff/pending` lists every open item with its figure. `.ci/run` with an
+empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -60,18 +64,19 @@ behind them (`runs/`).
 | 12-tile build, 11 runs bit-exact | BENCH PASS (`TILE_COUNT` takes 12 or 16) | all pass, 29 s with the build | `scripts/bench12.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
-| Tile size | about 35,000 cells, the size measured at the first synthesis and taken as the plan | 35,021 at synthesis, 38,377 routed | T10 |
+| Tile size | about 35,000 cells, the size measured at the first synthesis and taken as the plan | 35,021 at synthesis, 38,377 routed | T10, T12 |
 | Top size | about 18,000 cells of its own (cluster about 579,000) | 18,121 at synthesis, 33,716 routed | P3, P10 |
 | Tile utilization | 57% | 57.1% routed | T10 |
 | Outline | fixed at RTL freeze | tile 100.656 x 99.36 um, top 451.008 x 507.6 um | T4, P3 |
 | Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
-| Routed setup WNS at SS, tile | 0 | +3.3 ps | T10 sign-off |
-| Hold at FF and in scan shift, tile | 0 | +5.4 ps, every mode and corner | T10 sign-off |
+| Routed setup WNS at SS, tile | 0 | +3.3 ps | T12 sign-off |
+| Hold at FF and in scan shift, tile | 0 | +5.4 ps, every mode and corner | T12 sign-off |
 | Tile pins at the top | within 40 ps (restated from the plan's 20 ps) | 37.5 ps apart at SS after routing (457.5 ps mean) | P8, P10 |
 | Tile port registers | within 25 ps of the tile's mean (restated from the plan's 15 ps) | -15.9 to +24.8 ps at SS | T4 |
 | SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P8 |
-| IR drop, tile | 0.5% | 0.34%, fed at the top's 758 stacks over the sustained window (17.71 mW) | T11 sign-off |
-| DRC, LVS, tile | clean | pass | T10 sign-off |
+| IR drop, tile | 0.5% | 0.34%, fed at the top's 758 stacks over the sustained window (17.71 mW) | T12 sign-off |
+| DRC, LVS, tile | clean | pass | T12 sign-off |
+| Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps | T12, `scripts/model_check.py` |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P8 |
 | Routed setup and hold, top | 0 | setup -5.7 ps at SS (m_axis_tready into stream_out, scan_in[7] into a tile), hold +8.4 ps; flat timing of the cluster setup -30.3 ps, hold +0.9 ps | P10 sign-off checks, P10 flat timing |
 | Skew through the hierarchy | 100 ps | 98.8 ps at SS | P10 flat timing |
@@ -91,7 +96,8 @@ a cluster of about 579,000, and nothing is added or removed to move the count
 toward the first estimate. The die is about 24% wider and 19% taller than
 that estimate gave (specification, sections 9 and 12.1).
 
-Known weaknesses:
+Known weaknesses, each kept for the reason it gives unless it names a fix or
+a test:
 
 - The result slice's valid bit is driven by every tile and read by nothing in
   the top, so a mutant there cannot be caught at the ports (`runs/m1_mutants.rst`).
@@ -104,7 +110,8 @@ Known weaknesses:
   mutant as a survivor.
 - Back-to-back strips start without a drain only while the input FIFO holds
   9 rows of the next strip; it holds at most 10 waiting rows, so the margin
-  is one row (specification, section 5.3).
+  is one row (specification, section 5.3). `test=workload` streams four
+  strips back to back at 16.00 cells per 8 cycles.
 - The top's clock tree reaches the tile pins at about 460 ps and the top's
   registers at about 740 ps at SS, with only the port's repeaters shared, so
   paths between the top and a tile carry on-chip variation on that much
@@ -128,10 +135,19 @@ Known weaknesses:
   where `scan_in[7]` missed by 2.1 ps on run P10. Flat timing counts the
   input budgets from a mean arrival that takes in the tile flops, 24.6 ps
   later than sign-off's on P10, so its port paths read that much worse.
-- Of the top's 33,716 routed cells, 7,623 are hold cells, mostly on scan
-  hops between flops of one bank that the position-ordered chains hang on
-  different clock leaves (`runs/p11_top_band_grid.rst`, section 8). The
-  chains are not yet ordered by clock leaf.
+- Of run P10's 33,716 routed cells, 7,623 were hold cells, mostly on scan
+  hops between flops of one bank that the position-ordered chains hung on
+  different clock leaves (`runs/p11_top_band_grid.rst`, section 8). Fixed in
+  the flow from run P12 on: the chains are regrouped by clock leaf after the
+  tree, which left 451 hops between leaves of 3,091, and the tree stage then
+  added 700 hold buffers.
+- The tile's timing views carry no wire delay between an output's driver and
+  its pin, and one clock-to-output table for both the maximum and the
+  minimum, so they read up to 47.9 ps fast and 28.5 ps slow at SS against
+  the routed netlist (run T12, `scripts/model_check.py`). The top's sign-off
+  times the tiles through these views. Flat timing, which reads both
+  netlists with their SPEF, covers the paths between tiles and between the
+  top and a tile, and the integration notes give the margins to add.
 - The tree builder strings the west band's register leaves along 100 um and
   more of the SRAM column, and their far flops see up to 83 ps of clock
   slew at SS on placement estimates. Leaves of at most 30 um made the
