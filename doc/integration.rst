@@ -204,3 +204,27 @@ back, and leaves on ``scan_out[c]``. ``SDFHx1`` has only an inverted
 output, so each chain inverts at every flop. Clock gates open while
 ``scan_en`` is high. The chains contain every flop of the tiles and of the
 top; the SRAMs are not on them.
+
+10 Known limitations
+====================
+
+The macro is not signed off. The open items at delivery are listed below,
+each with its best figure and the run that gave it, and ``signoff/pending``
+gives their causes.
+
+=============================  ======================================  ==========
+Item                           Best figure                             Run
+=============================  ======================================  ==========
+Setup at SS, top               -5.7 ps (``m_axis_tready``,             P10
+                               ``scan_in[7]``)
+Clock slew at TT, top          78.8 ps on 11 register clock pins,      P10
+                               against 60 ps
+Static drop, top               2.62% VDD, 2.73% VSS, against 2.5%      P10
+Flat timing of the cluster     setup -30.3 ps at SS, hold met          P10
+Tile links off their track     12 of 6,612                             P10
+Timing views against netlist   clock-to-output up to 47.9 ps short     T12
+                               at SS (section 3)
+=============================  ======================================  ==========
+
+Figures that rest on the SRAM's typical-only view are estimates. The tile's
+own items are all met (run T12).
