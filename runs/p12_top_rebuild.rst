@@ -144,3 +144,53 @@ From the fifth iteration on, the violations lie in a window of about 8 x 7 um
 of the south band (x = 206 to 214 um, y = 35 to 42 um), next to the gcell
 row that global routing found full, and each later pass reworks that window
 on few threads.
+
+The window sits just above the pin edge of ``input_fifo[5]`` (x = 205.3 to
+213.7 um, top edge at 35.76 um). On P12's global route database its cells
+fill 78% of it, against the placement density of 60%: 49 scan flops, 33
+small buffers, 16 BUFx24 clock buffers and the SRAMs' clock delay chain
+(``delaybuf_81_core_clk`` to ``delaybuf_83_core_clk``). The BUFx24 cells are
+leaf buffers of several gated clocks (``distribute/column[0].slice_clk``,
+``distribute/column[1].slice_clk``, ``distribute/output_clk`` and the
+register leaves), which the tree builder placed at the same spot, each with
+its own double-spaced leaf net.
+
+P12's global route database is shown below, whole and in a window of 30 x
+22 um around the spot (``flow/gunma_vep/layout_image.py`` and
+``grid_image.py``: tiles blue, SRAMs orange, cells grey, M3 straps red and
+blue). ``input_fifo[5]`` is the orange block, and the dense cells sit
+between its top edge and tile (0, 1).
+
+.. image:: img/gunma_vep_p12_grt.png
+   :width: 450
+
+.. image:: img/gunma_vep_p12_band_window.png
+   :width: 450
+
+A first cure was tried at global route, as variant P13 from P12's
+placement: the tree built from BUFx12f alone (``CTS_BUF_LIST``) in place of
+the BUFx24 that the tree builder picks. It was set aside:
+
+====================================  ============  ============
+Figure                                P12 (BUFx24)  P13 (BUFx12f)
+====================================  ============  ============
+Register leaves at SS                 720.5-740.7   657.8-678.9
+Hold buffers of the tree stage        700           1,155
+Cell density of the 8 x 6 um window   78%           71%
+Overflow after global routing         0             5 (on M6)
+====================================  ============  ============
+
+Global routing of P13 ended with ``GRT-0116`` (congestion left over 30 extra
+iterations, at x = 211 um, y = 53 um), and the window still held 13 of the
+tree's buffers.
+
+5 What follows
+==============
+
+- Spread the clock buffers of the south band: placement padding on the
+  tree's buffers before the tree stage's legalisation, or a placement
+  blockage of partial density over the strip above the SRAMs' pin edges,
+  so that no window there holds more than the placement density. Judge it at global route by the overflow
+  on the row at y = 34.8 um and by the cell density of that window.
+- Finish P12: detailed routing, the ECO chain, then ``signoff run --record``
+  and the project's own checks, pin alignment first.

@@ -24,3 +24,11 @@ if {$count != 16} {
   utl::error FLW 931 "pre_cts: $count tile clock pins found, 16 expected"
 }
 utl::info FLW 932 "pre_cts: 16 tile clock pins taken off the clock net"
+
+# Padding in sites on each side of the tree's buffers, off unless set. Run
+# P14 tried 6 sites, which left the south band's buffer cluster as dense.
+if {[info exists ::env(CLOCK_BUFFER_PADDING)] && $::env(CLOCK_BUFFER_PADDING) > 0} {
+  set_placement_padding -masters BUFx24_ASAP7_75t_L \
+    -left $::env(CLOCK_BUFFER_PADDING) -right $::env(CLOCK_BUFFER_PADDING)
+  utl::info FLW 939 "pre_cts: $::env(CLOCK_BUFFER_PADDING) sites of padding on each side of BUFx24"
+}
