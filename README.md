@@ -50,7 +50,12 @@ P10's placement) and was lost in its ECO. Run P12 rebuilds the top on T12's
 views with P11's fixes, the tile links drawn as routed wires after global
 routing, and the scan chains regrouped by clock leaf after the tree (3,091
 hops between leaves down to 451). Its global route ends with no overflow and
-setup -44.1 ps on 335 endpoints, against -91.9 ps on 585 in P11.
+setup -44.1 ps on 335 endpoints, against -91.9 ps on 585 in P11. Its
+detailed routing was still running when this was written: after two hours
+52 violations remained, all in one window above `input_fifo[5]` where the
+tree builder stacked 16 leaf buffers of several gated clocks (78% cell
+density against 60%). A tree of smaller buffers (trial P13) did not clear
+it at global route.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
 
