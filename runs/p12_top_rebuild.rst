@@ -184,13 +184,25 @@ Global routing of P13 ended with ``GRT-0116`` (congestion left over 30 extra
 iterations, at x = 211 um, y = 53 um), and the window still held 13 of the
 tree's buffers.
 
+A second trial, P14, kept the BUFx24 tree and gave each of its buffers 6
+sites of placement padding on each side (``CLOCK_BUFFER_PADDING`` in
+``flow/gunma_vep/pre_cts.tcl``). The leaves balanced as in P12 (720.9 to
+739.1 ps), the tree stage inserted 850 hold buffers, and the window still
+held 17 BUFx24 at 77% cell density. Global routing cleared its overflow in
+its extra iterations, at 6.58% of the tracks, and its setup repair was at
+-21.6 ps on 402 endpoints when the session ended. The padding moves the
+buffers' neighbours, not the buffers, so it does not cure the cluster.
+
 5 What follows
 ==============
 
-- Spread the clock buffers of the south band: placement padding on the
-  tree's buffers before the tree stage's legalisation, or a placement
-  blockage of partial density over the strip above the SRAMs' pin edges,
-  so that no window there holds more than the placement density. Judge it at global route by the overflow
+- Spread the clock buffers of the south band at their source: the gated
+  clocks of ``distribute`` each build their own leaves over the same
+  registers, so their leaf buffers meet above the SRAMs. Candidates are a
+  placement of those leaf buffers by the project's own tree script, as for
+  the tile tree, or one clock gate for the column slices. Judge it at global
+  route by the cell density of the window and the overflow on the row at
+  y = 34.8 um. Judge it at global route by the overflow
   on the row at y = 34.8 um and by the cell density of that window.
 - Finish P12: detailed routing, the ECO chain, then ``signoff run --record``
   and the project's own checks, pin alignment first.
