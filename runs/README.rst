@@ -470,6 +470,36 @@ run.
      -
      -
      -
+   * - P12
+     - gunma_vep
+     - detailed route, pass 8 (stopped with the session)
+     -
+     -
+     -
+     -
+     - 52
+     -
+     -
+   * - P13
+     - gunma_vep
+     - global route, tree of BUFx12f only (set aside)
+     -
+     -
+     -
+     - 5
+     -
+     -
+     -
+   * - P14
+     - gunma_vep
+     - global route, padding on the tree's buffers (set aside)
+     - -21.6
+     - -0.92
+     -
+     - 0
+     -
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
