@@ -472,12 +472,12 @@ run.
      -
    * - P12
      - gunma_vep
-     - detailed route, pass 8 (stopped with the session)
+     - detailed route, pass 10 (stopped with the session)
      -
      -
      -
      -
-     - 52
+     - 13
      -
      -
    * - P13
@@ -493,8 +493,8 @@ run.
    * - P14
      - gunma_vep
      - global route, padding on the tree's buffers (set aside)
-     - -21.6
-     - -0.92
+     - -20.9
+     - -0.77
      -
      - 0
      -

@@ -140,6 +140,10 @@ Iteration                  Violations  Minutes
 5                          67          5.8
 =========================  ==========  =======
 
+The passes after the fifth took 15 to 25 minutes each and left 55, 52, 52
+and then 13 violations (the tenth pass, three hours in). The stage was still
+running when the session ended.
+
 From the fifth iteration on, the violations lie in a window of about 8 x 7 um
 of the south band (x = 206 to 214 um, y = 35 to 42 um), next to the gcell
 row that global routing found full, and each later pass reworks that window
@@ -189,8 +193,8 @@ sites of placement padding on each side (``CLOCK_BUFFER_PADDING`` in
 ``flow/gunma_vep/pre_cts.tcl``). The leaves balanced as in P12 (720.9 to
 739.1 ps), the tree stage inserted 850 hold buffers, and the window still
 held 17 BUFx24 at 77% cell density. Global routing cleared its overflow in
-its extra iterations, at 6.58% of the tracks, and its setup repair was at
--21.6 ps on 402 endpoints when the session ended. The padding moves the
+its extra iterations, at 6.58% of the tracks, and its setup repair ended at
+-20.9 ps on 86 endpoints. The padding moves the
 buffers' neighbours, not the buffers, so it does not cure the cluster.
 
 5 What follows

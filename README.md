@@ -51,8 +51,8 @@ views with P11's fixes, the tile links drawn as routed wires after global
 routing, and the scan chains regrouped by clock leaf after the tree (3,091
 hops between leaves down to 451). Its global route ends with no overflow and
 setup -44.1 ps on 335 endpoints, against -91.9 ps on 585 in P11. Its
-detailed routing was still running when this was written: after two hours
-52 violations remained, all in one window above `input_fifo[5]` where the
+detailed routing was still running when this was written: after three
+hours 13 violations remained, in one window above `input_fifo[5]` where the
 tree builder stacked 16 leaf buffers of several gated clocks (78% cell
 density against 60%). A tree of smaller buffers (trial P13) did not clear
 it at global route.
