@@ -141,6 +141,12 @@ export REGISTER_BALANCE_WINDOW = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Detailed routing stops after this many passes, whatever is left. Run P12's
+# passes after the fifth took 15 to 25 minutes each over one window, where
+# the stock bound of 64 would have run past a session; sign-off's drc
+# reports what a bounded run leaves.
+export DETAILED_ROUTE_END_ITERATION ?= 24
+
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 
@@ -176,3 +182,8 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_CLOCK_EDITS ?= 1
 export ECO_TILE_BUFFER  = BUFx4f_ASAP7_75t_L
 export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# Passes of the ECO's detailed routing. A clean ECO route ends in a few; on
+# run P12 each pass after the fifth took 15 to 25 minutes over one window,
+# so the bound keeps a chain inside a session, and sign-off's drc then
+# reports what is left.
+export ECO_ROUTE_END_ITERATION ?= 16

@@ -354,7 +354,7 @@ source $::env(PRE_DETAIL_ROUTE_TCL)
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1
 
 filler_placement $::env(FILL_CELLS)

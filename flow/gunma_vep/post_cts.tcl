@@ -6,6 +6,9 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Tree buffers that the tree builder stacked are moved apart first
+source [file join [file dirname [info script]] clock_spread.tcl]
+
 # =============================================================================
 # Tile clock tree
 # =============================================================================
