@@ -500,6 +500,25 @@ run.
      -
      -
      -
+   * - P15
+     - gunma_vep
+     - global route, tree buffers moved apart
+     - -21.2
+     - -0.67
+     -
+     - 0
+     -
+     -
+     -
+   * - P15
+     - gunma_vep
+     - detailed route and final report, before the ECO
+     - -40.75
+     - -73.67
+     - -80.3
+     - 0
+     - 0 (router)
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -535,3 +554,5 @@ tiles and 21 SRAMs.
 - ``p12_top_rebuild.rst``: runs T12 and P12, both levels rebuilt on a new
   machine, the tile links drawn after global routing and the scan chains
   regrouped by clock leaf.
+- ``p15_top_clock_spread.rst``: run P15, the tree builder's stacked clock
+  buffers moved apart; detailed routing converged to no violation.

@@ -51,11 +51,17 @@ views with P11's fixes, the tile links drawn as routed wires after global
 routing, and the scan chains regrouped by clock leaf after the tree (3,091
 hops between leaves down to 451). Its global route ends with no overflow and
 setup -44.1 ps on 335 endpoints, against -91.9 ps on 585 in P11. Its
-detailed routing was still running when this was written: after three
-hours 13 violations remained, in one window above `input_fifo[5]` where the
-tree builder stacked 16 leaf buffers of several gated clocks (78% cell
-density against 60%). A tree of smaller buffers (trial P13) did not clear
-it at global route.
+detailed routing stopped after three hours at 13 violations, in one window
+above `input_fifo[5]` where the tree builder had stacked 16 BUFx24 of
+several gated clocks (78% cell density against 60%). Run P15
+(`runs/p15_top_clock_spread.rst`) moves the tree's stacked buffers apart
+after the tree (`flow/gunma_vep/clock_spread.tcl`): the window fell to 64%,
+global route ended with no overflow at -21.2 ps, and detailed routing
+converged to no violation in 1 h 54 min. P15's routed top reads setup
+-40.75 ps at SS before the ECO. Its ECO chain stopped in the first round,
+whose repairs had reached setup -8.3 ps and hold +10.0 ps, when the router
+found a flop's scan enable pin without an access point (DRT-1231); the
+top's final figures therefore still come from P10.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
 
