@@ -352,10 +352,61 @@ utl::info FLW 983 "eco_place_route: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 source $::env(PRE_DETAIL_ROUTE_TCL)
 
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-  -verbose 1
+# The router can stop at its pin access step on a pin of a cell that the
+# ECO did not change (run P15: DRT-1231 on a flop's scan enable pin). The
+# wires of that cell's nets are then taken off, their guides kept, and the
+# routing starts again; a pin that fails twice also frees the nets of every
+# cell within 2 um of it.
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+    -verbose 1
+}
+set route_log $::env(RESULTS_DIR)/7_eco_route_attempt.log
+set failed_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -file $route_log eco_detailed_route} message]
+  if {!$failed} {
+    break
+  }
+  set text [read [open $route_log]]
+  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    utl::error FLW 987 "eco_place_route: detailed routing failed on attempt $attempt: $message"
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 988 "eco_place_route: no cell for pin $pin"
+  }
+  set cells [list $inst]
+  if {$pin in $failed_pins} {
+    set box [$inst getBBox]
+    set reach [ord::microns_to_dbu 2.0]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach &&
+          [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach} {
+        lappend cells $other
+      }
+    }
+  }
+  lappend failed_pins $pin
+  set freed 0
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  utl::info FLW 989 "eco_place_route: attempt $attempt stopped at $pin without an access point, wires of $freed nets of [llength $cells] cells taken off"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
