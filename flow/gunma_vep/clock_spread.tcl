@@ -32,7 +32,7 @@ proc clock_spread {} {
   set radius  [expr {[info exists ::env(CLOCK_SPREAD_RADIUS)] ? $::env(CLOCK_SPREAD_RADIUS) : 20.0}]
   set density [expr {[info exists ::env(CLOCK_SPREAD_DENSITY)] ? $::env(CLOCK_SPREAD_DENSITY) : 0.60}]
   if {$limit <= 0} {
-    utl::info FLW 960 "clock_spread: off"
+    utl::info FLW 996 "clock_spread: off"
     return
   }
 
@@ -130,7 +130,7 @@ proc clock_spread {} {
     set total_move [expr {$total_move + $distance}]
     set worst_move [expr {max($worst_move, $distance)}]
   }
-  utl::info FLW 961 [format "clock_spread: %d tree buffers, %d moved (mean %.1f um, worst %.1f um), %d without a free spot" \
+  utl::info FLW 997 [format "clock_spread: %d tree buffers, %d moved (mean %.1f um, worst %.1f um), %d without a free spot" \
     [llength $buffers] $moved [expr {$moved ? $total_move / $moved : 0}] $worst_move $stuck]
 }
 

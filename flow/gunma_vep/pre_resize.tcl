@@ -62,7 +62,8 @@ proc buffer_loads {name master location input loads} {
   lassign $location x y
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # A net named as its buffer breaks the netlist (run P15, gate simulation)
+  set output [odb::dbNet_create $block ${name}_net]
   foreach load $loads {
     $load disconnect
     $load connect $output
