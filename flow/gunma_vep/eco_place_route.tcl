@@ -372,11 +372,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set text [read [open $route_log]]
   if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    utl::error FLW 993 "eco_place_route: detailed routing failed on attempt $attempt: $message"
+    utl::error FLW 1011 "eco_place_route: detailed routing failed on attempt $attempt: $message"
   }
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
-    utl::error FLW 994 "eco_place_route: no cell for pin $pin"
+    utl::error FLW 1012 "eco_place_route: no cell for pin $pin"
   }
   set cells [list $inst]
   if {$pin in $failed_pins} {
@@ -405,7 +405,7 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
   }
-  utl::info FLW 995 "eco_place_route: attempt $attempt stopped at $pin without an access point, wires of $freed nets of [llength $cells] cells taken off"
+  utl::info FLW 1013 "eco_place_route: attempt $attempt stopped at $pin without an access point, wires of $freed nets of [llength $cells] cells taken off"
 }
 
 filler_placement $::env(FILL_CELLS)
