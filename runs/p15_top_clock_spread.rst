@@ -97,29 +97,54 @@ database has 365,334 vias. Before the ECO, the final report reads setup
 5 ECO
 =====
 
-The ECO chain (``make top-views``) stopped in its first placed round. The
-round's repairs had reached setup -8.3 ps, hold +10.0 ps and no pin over
+The ECO chain (``make top-views``) first stopped in its first placed round.
+The round's repairs had reached setup -8.3 ps, hold +10.0 ps and no pin over
 the slew or capacitance limit, and 4,049 nets were to be routed again, when
 detailed routing stopped at its pin access step::
 
     [ERROR DRT-1231] Pin configuration/packet\[195\]$_DFF_P_/SE does not have access point
 
 The flop and its scan enable net were not among the changed cells and nets.
-The routed database before the chain is kept (``6_1_fill_routed.odb``), so
-the chain can run again once the ECO's routing answers this error.
+``eco_place_route.tcl`` now catches this error, takes the wires off the nets
+of that cell (and, if the same pin fails again, of every cell within 2 um),
+keeps their guides and routes again. The chain was then run again from the
+kept routed database (``6_1_fill_routed.odb``): the round repeated the same
+figures, and this time the pin access step passed without the error, so the
+retry was not exercised. That run's routing was in its first pass (10,713
+violations after pass 0) when the session ended; it has no result here.
 
-6 Sign-off
-==========
+6 Sign-off before the ECO
+=========================
 
-A full ``signoff run`` (without ``--record``) was started on P15's routed
-database before the ECO, to read every check other than timing on it. Its
-result is not in this record.
+A full ``signoff run`` (without ``--record``) on P15's routed database
+before the ECO, on T12's tile views, 12 cores, ended::
+
+    SIGNOFF FAIL gunma_vep (not signed off): 18 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, power, parasitics, electrical, record; open: ir,
+    slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+- drc passed on the 470 windows that it drew (49 minutes), LVS and routing
+  passed: the first routed top since P10 with both.
+- gatesim, equiv, rtl, structure, crossings, power and ir did not run: Yosys
+  stopped reading the netlist at ``tile_input_77``, a buffer that
+  ``pre_resize.tcl`` had created with an output net of the same name. The
+  same names gave 406 nets without parasitics. ``pre_resize.tcl``,
+  ``select_trees.tcl`` and the ECO now give such nets names of their own; the
+  top must be placed again for it (variant P16 was started from P15's
+  floorplan and had reached placement when the session ended).
+- electrical (191 pins over the slew limit at SS), slack (setup -40.75 ps)
+  and clocks (clock slew 116.1 ps at TT; port register spread 56.8 ps at FF)
+  are the figures before the ECO, which repairs them.
+- record: the top's cell area (4,367.1 um2 against 4,645.3 recorded from
+  P10) and two figures of the bench not yet in ``runs/signoff.csv``.
+
+The project's pin alignment check (``scripts/pin_alignment.py``) passed on
+this database: all 6,612 tile-to-tile nets lie straight on their pins'
+track, with the links drawn after global routing (P10: 12 moved).
 
 7 What follows
 ==============
 
-- The ECO's routing: on DRT-1231, take the wires off the nets of the cell
-  that has no access point, keep their guides, and route again; then the
-  chain, the views and ``signoff run --record``.
-- The own checks on the ECO's database: pin alignment, flat timing, link
-  skew, scan shift and reset simulations, timing views.
+- Place the top again with the new net names (P16), carry it through the
+  clock tree, global and detailed routing and the ECO chain, then
+  ``signoff run --record`` and the project's own checks.

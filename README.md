@@ -60,8 +60,13 @@ global route ended with no overflow at -21.2 ps, and detailed routing
 converged to no violation in 1 h 54 min. P15's routed top reads setup
 -40.75 ps at SS before the ECO. Its ECO chain stopped in the first round,
 whose repairs had reached setup -8.3 ps and hold +10.0 ps, when the router
-found a flop's scan enable pin without an access point (DRT-1231); the
-top's final figures therefore still come from P10.
+found a flop's scan enable pin without an access point (DRT-1231). A full
+`signoff run` on P15's routed top before the ECO passed drc, LVS and
+routing, and the project's pin alignment check passed on all 6,612 links;
+the checks that read the netlist did not run, because the flow had named
+some buffers' output nets as the buffers themselves (fixed in the flow; the
+top is to be placed again). The top's final figures therefore still come
+from P10.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
 
