@@ -130,8 +130,9 @@ before the ECO, on T12's tile views, 12 cores, ended::
   ``pre_resize.tcl`` had created with an output net of the same name. The
   same names gave 406 nets without parasitics. ``pre_resize.tcl``,
   ``select_trees.tcl`` and the ECO now give such nets names of their own; the
-  top must be placed again for it (variant P16 was started from P15's
-  floorplan and had reached placement when the session ended).
+  top must be placed again for it. Variant P16 was placed again from P15's
+  floorplan with the fix: its placed database has no net named as a cell,
+  against 407 on P15's (read by an odb script that compares the names).
 - electrical (191 pins over the slew limit at SS), slack (setup -40.75 ps)
   and clocks (clock slew 116.1 ps at TT; port register spread 56.8 ps at FF)
   are the figures before the ECO, which repairs them.
