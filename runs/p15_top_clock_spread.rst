@@ -143,8 +143,25 @@ The project's pin alignment check (``scripts/pin_alignment.py``) passed on
 this database: all 6,612 tile-to-tile nets lie straight on their pins'
 track, with the links drawn after global routing (P10: 12 moved).
 
+P16 was carried through the clock tree (the same 172 buffers moved, 868
+hold buffers) to global routing, which did not converge: after 30 extra
+iterations 22 gcells were left over capacity (``GRT-0116``, 6.74% of the
+tracks), on the same two rows as in P12 and P13: y = 34.8 um, the gcell row
+on the input SRAMs' top edge (x 207 to 277 um), and y = 53.0 um. A
+placement that differs only in net names thus turns P15's clean global
+route into overflow: those rows have almost no horizontal capacity left
+(M2 and M4 under the SRAMs' obstruction, M6 under the 8-cut pads of the
+SRAM grid's stacks on the M8 strap at y = 34.3 to 35.5 um), and the result
+depends on small changes of placement.
+
 7 What follows
 ==============
+
+- Give the gcell row on the input SRAMs' top edge its horizontal capacity
+  back at the source, in the grid and floorplan (for example, no SRAM stack
+  pads under the M8 strap that lies on the SRAMs' top edge, or the SRAMs
+  moved so that the strap falls inside them), and judge it at global route
+  on two placements.
 
 - Place the top again with the new net names (P16), carry it through the
   clock tree, global and detailed routing and the ECO chain, then
