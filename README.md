@@ -64,9 +64,11 @@ found a flop's scan enable pin without an access point (DRT-1231). A full
 `signoff run` on P15's routed top before the ECO passed drc, LVS and
 routing, and the project's pin alignment check passed on all 6,612 links;
 the checks that read the netlist did not run, because the flow had named
-some buffers' output nets as the buffers themselves (fixed in the flow; the
-top is to be placed again). The top's final figures therefore still come
-from P10.
+some buffers' output nets as the buffers themselves (fixed in the flow).
+Placed again with that fix (P16), the top overflowed at global route on the
+gcell row along the input SRAMs' top edge, which has almost no horizontal
+capacity left; that row is the next cause to fix. The top's final figures
+therefore still come from P10.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
 
