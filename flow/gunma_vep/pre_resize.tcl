@@ -62,8 +62,10 @@ proc buffer_loads {name master location input loads} {
   lassign $location x y
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  # A net named as its buffer breaks the netlist (run P15, gate simulation)
-  set output [odb::dbNet_create $block ${name}_net]
+  # The net takes the buffer's name, as on runs P12 and P15: placement
+  # orders by name, and run P16 with other names placed differently. The
+  # name clash is removed on the routed database (net_names.tcl).
+  set output [odb::dbNet_create $block $name]
   foreach load $loads {
     $load disconnect
     $load connect $output

@@ -60,7 +60,8 @@ $(TILE_MERGE_GDS): $(TILE_VIEWS)/6_final.gds $(TOP_FLOW)/tile_gds.py
 top-final: top-route $(TILE_MERGE_GDS)
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
-# Routing moves the tile tree against the register tree, so the two are
+# Nets named as a cell are renamed first (net_names.tcl). Routing moves the
+# tile tree against the register tree, so the two are
 # aligned again on the extracted SPEF. Two rounds of placed repairs with
 # incremental routing follow, each extracted again: the second makes no
 # clock edits and repairs on the routed wires of the nets that the first
@@ -79,6 +80,7 @@ top-eco: top-final
 	  else \
 	    cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ROUTED) && touch $(TOP_ECO_START); \
 	  fi && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/net_names.tcl RUN_LOG_NAME_STEM=7_eco_net_names && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_align.tcl RUN_LOG_NAME_STEM=7_eco_clock_align && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(TOP_FLOW)/eco_place_route.tcl RUN_LOG_NAME_STEM=7_eco_place_route && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish && \
