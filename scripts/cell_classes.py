@@ -107,7 +107,7 @@ def main():
         else:
             cls = 'other'
             for label, pattern in CLASSES:
-                if re.match(pattern, leaf):
+                if re.search(pattern, leaf):
                     cls = label
                     break
         counts[(stage, cls)] = counts.get((stage, cls), 0) + 1

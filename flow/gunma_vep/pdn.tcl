@@ -77,4 +77,7 @@ add_pdn_connect -grid tile -layers {M5 M8} -max_rows 4 -max_columns 2 -cut_pitch
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 8 -max_columns 2 -cut_pitch {0.34 0.08}
+# SRAM_STACK_ROWS (default 8) sets the rows of cuts; each stack's pads on
+# M6 close that layer's tracks under every M8 strap over an SRAM.
+set sram_stack_rows [expr {[info exists ::env(SRAM_STACK_ROWS)] ? $::env(SRAM_STACK_ROWS) : 8}]
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows $sram_stack_rows -max_columns 2 -cut_pitch {0.34 0.08}

@@ -43,10 +43,13 @@ proc leaf_hops {flops} {
   return $hops
 }
 
-# The load on the last stitched flop's output that leads, through buffers
-# only, to the chain's tile scan input moves to the given net. Placement may
-# have replaced the stitch's exit buffer, so the path is traced back from
-# the tile pins.
+# The path from the last stitched flop to the chain's tile scan input moves
+# to the given net, traced back from the tile pins through buffers, since
+# placement may have replaced the stitch's exit buffer. Only the part of the
+# path whose nets feed nothing else moves: on P15 a repair buffer on the
+# path also fed functional logic, and moving it whole gave that logic the
+# new last flop (three stream_out registers and a tile input, found by the
+# sign-off's equivalence check).
 proc exit_load {chain last net} {
   set tile_master [[ord::get_db] findMaster vep_tile]
   foreach tile [[ord::get_db_block] getInsts] {
@@ -57,6 +60,7 @@ proc exit_load {chain last net} {
       if {![string match south_scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
         continue
       }
+      set path [list $iterm]
       set load $iterm
       while {1} {
         set driver [[$load getNet] getFirstOutput]
@@ -65,14 +69,22 @@ proc exit_load {chain last net} {
         }
         set inst [$driver getInst]
         if {$inst eq $last} {
-          $load disconnect
-          $load connect $net
+          set move [lindex $path 0]
+          foreach step $path {
+            set move $step
+            if {[llength [[$step getNet] getITerms]] != 2 || [llength [[$step getNet] getBTerms]] != 0} {
+              break
+            }
+          }
+          $move disconnect
+          $move connect $net
           return
         }
         if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
           break
         }
         set load [$inst findITerm A]
+        lappend path $load
       }
     }
   }
