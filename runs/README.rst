@@ -519,6 +519,17 @@ run.
      - 0
      - 0 (router)
      -
+     -
+   * - P15
+     - gunma_vep
+     - ECO first round, sign-off timing (netlist rejected, second round stopped)
+     - -72.4
+     - -0.21
+     - -64.7
+     - 0
+     - 675 (router)
+     - 4,599.3 (standard cells, sign-off)
+     - 32,917
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -555,4 +566,6 @@ tiles and 21 SRAMs.
   machine, the tile links drawn after global routing and the scan chains
   regrouped by clock leaf.
 - ``p15_top_clock_spread.rst``: run P15, the tree builder's stacked clock
-  buffers moved apart; detailed routing converged to no violation.
+  buffers moved apart; detailed routing converged to no violation; the
+  flow repeated to the routed database; the ECO's first round and the
+  sign-off that found the scan regrouping's functional fault.

@@ -154,15 +154,197 @@ route into overflow: those rows have almost no horizontal capacity left
 SRAM grid's stacks on the M8 strap at y = 34.3 to 35.5 um), and the result
 depends on small changes of placement.
 
-7 What follows
-==============
+7 Net names and the flow repeated
+=================================
 
-- Give the gcell row on the input SRAMs' top edge its horizontal capacity
-  back at the source, in the grid and floorplan (for example, no SRAM stack
-  pads under the M8 strap that lies on the SRAMs' top edge, or the SRAMs
-  moved so that the strap falls inside them), and judge it at global route
-  on two placements.
+P16 showed that placement depends on net names: the same flow with the
+buffers' output nets named apart placed differently and overflowed at
+global route. The names are therefore kept as they were in the placement
+and tree stages (``pre_resize.tcl``, ``select_trees.tcl``), and a first ECO
+stage (``flow/gunma_vep/net_names.tcl``) renames every net that carries a
+cell's name on the routed database, then extracts the parasitics again
+under the new names into ``6_final.spef``::
 
-- Place the top again with the new net names (P16), carry it through the
-  clock tree, global and detailed routing and the ECO chain, then
-  ``signoff run --record`` and the project's own checks.
+    [INFO FLW-1016] net_names: 406 nets named as a cell renamed
+
+The stage first wrote the database after the extraction. The extraction
+reorders the wires of the database it runs on (39,702 of 41,786 nets then
+differ from the routed database in their wire encoding), and the ECO's
+detailed routing on it counted 1,037,618 violations at 60% of its first
+pass, against 10,533 at the end of that pass on the routed database. The
+run was stopped, and the stage now writes the renamed database before it
+extracts.
+
+With the names restored, the committed flow was run from synthesis in a
+variant of its own (8 threads). Its placed database equals P12's placement,
+which P15 started from, cell for cell (36,947 instances at the same place,
+orientation and master, the same net names), and its global-routed database
+``5_1_grt.odb`` has the same checksum as P15's. Its detailed routing went
+through the same passes (19,005, 2,935, 1,879, 403, 93, 46, 41, 41, 0
+violations) and its routed database ``5_route.odb`` has the same checksum
+as P15's too. A rebuild with ``make`` on 8 threads therefore repeats P15 up
+to the routed database.
+
+8 ECO chain on P15
+==================
+
+The chain (``make top-views``, 8 threads) ran on P15's routed database
+with the renamed nets. The clock alignment repeated the figures of the
+first try, and the first placed round again reached setup -10.8 ps and
+hold +10.0 ps on placement estimates, with 254 hold buffers, 19 clock
+leaves split and 4,144 nets to route again::
+
+    [INFO FLW-0973] eco_clock_align: before, tile pins 412.5 ps (spread 39.6), registers 760.8 ps, insertion 292.3 ps, gap +56.0 ps, setup -40.7 ps, hold -80.3 ps
+    [INFO FLW-0980] eco_place_route: after setup repair, setup -10.8 ps, hold -65.4 ps, 0 pins over the slew limit, 0 over the capacitance limit
+    [INFO FLW-0980] eco_place_route: after hold repair, setup -10.8 ps, hold 10.0 ps, 0 pins over the slew limit, 0 over the capacitance limit
+
+Detailed routing stopped in its third pass on the same scan enable pin as
+the first try, and the retry of ``eco_place_route.tcl`` took it up, so the
+retry is now exercised::
+
+    [ERROR DRT-1231] Pin configuration/packet\[195\]$_DFF_P_/SE does not have access point
+    [INFO FLW-1013] eco_place_route: attempt 1 stopped at configuration/packet\[195\]$_DFF_P_/SE without an access point, wires of 5 nets of 1 cells taken off
+
+The second attempt passed the pin but did not converge. It held 675
+violations from its sixth pass to its sixteenth, the bound:
+
+=======  ==========
+Pass     Violations
+=======  ==========
+0        11,228
+1        1,614
+2        1,309
+3        712
+4        677
+5 - 15   675
+=======  ==========
+
+Of the 675, 393 are metal spacing, 114 shorts and 107 end-of-line
+keep-out, 455 of them on M1 and M2, and 269 involve a supply rail. They
+gather between the north end of ``input_fifo[5]`` and tile (0, 1), x 200
+to 240 um and y 24 to 44 um (up to 32 in a 4 um square), the region whose
+gcell row on the SRAMs' top edge overflowed in P12, P13 and P16. The round
+had added 130 cells there (85 of them hold buffers on paths inside
+``distribute``, such as ``first_flags`` into ``first_data_flags``), on top
+of a window whose signal routing was already the densest of the top.
+
+9 Sign-off after the ECO's first round
+======================================
+
+The second placed round stopped at its start: its timing read setup
+-72.4 ps and hold -65.4 ps on the first round's extracted wires, and
+``repair_timing`` then failed on a pin that the routing no longer reached::
+
+    [INFO FLW-0980] eco_place_route: before, setup -72.4 ps, hold -65.4 ps, 35 pins over the slew limit, 0 over the capacitance limit
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The chain therefore left the first round's database in ``6_final``.
+``signoff run`` on it, all checks but drc and the RTL checks (bench,
+coverage, mutants; 7 cores), ended::
+
+    SIGNOFF FAIL gunma_vep (not signed off): 15 passed; failed: gatesim, equiv,
+    rtl, routing, power, electrical, goals; open: ir, slack, clocks
+
+With the renamed nets, the netlist checks ran on the top for the first time
+since P9. LVS, parasitics, structure, crossings, constraints and the grid
+passed. Gate-level simulation failed on every case: tile (0, 2) read zeros
+and tile (0, 1) wrong values. Equivalence named the cause, three
+``stream_out`` registers and the tile input ``south_slice[182]`` of tile
+(0, 2), beside the eight scan inputs of the row-0 tiles::
+
+    fail registers: 3 of 5136 registers' next states differ from the synthesised netlist: stream_out.output_data[484], stream_out.output_data[505], stream_out.skid_data[505]
+
+The same check on the placed database and on the clock tree stage's
+database (nets renamed as in the ECO) put the fault in the clock tree
+stage. A comparison of every cell input, traced back through buffers,
+between the two databases found 15 differences: the eight tile scan inputs,
+four commutative pin swaps of the timing repair, and three functional
+inputs (``distribute/_3653_/A``, ``stream_out/_4912_/A``,
+``stream_out/_6115_/A2``). ``scan_order.tcl`` moves each chain's path into
+its tile to the new last flop. On those chains a repair buffer of the
+placement stage lay on the path and also fed functional logic, and the
+script moved that buffer's input, so the logic followed the scan chain to
+another flop. The script now moves only the part of the path whose nets
+feed nothing else. Power and IR drop could not run, because their workload
+fails on this netlist.
+
+The eight tile scan inputs differ by design: since P11 each chain enters its
+tile from the top's last flop, where the RTL ties row 0's ``south_scan_in``
+to the ``scan_in`` ports. The tile reads them only while ``scan_en`` is 1,
+so the sign-off configuration now holds them in the comparison (``[[inserted]]
+hold``). The held comparison still fails on the clock tree stage's database
+(the three registers and ``south_slice[182]``) and passes on the placed one.
+
+Other figures of this run, which the second round would have changed:
+
+=====================================  ==============================================
+Check                                  Result
+=====================================  ==============================================
+Setup at SS                            -72.4 ps, 7 endpoints (into ``output_fifo[1]``)
+Hold at FF                             -64.7 ps, 64 endpoints (``stream_out/skid_data``)
+Clock slew at TT                       294.2 ps on 29 of 5,136 pins
+Port registers at FF                   79.4 ps from the mean, 103 of 1,794 over
+Slew at SS                             35 pins over (``collect``)
+Routing rules (sign-off's own reading) 6 markers on three ``collect`` nets
+LVS                                    pass
+=====================================  ==============================================
+
+The project's pin alignment check passed on this database: 6,612 of 6,612
+tile-to-tile nets straight on their pins' track.
+
+Cell growth of the top by stage and class, from ``scripts/cell_classes.py``
+on this database (taps, fill and decap cells, the 21 SRAMs and the 16 tiles
+apart):
+
+==============  ==========================  ======
+Stage           Class                       Cells
+==============  ==========================  ======
+synthesis       synthesized cells           17,284
+floorplan       tie cells                   3,252
+placement       slew and length repeaters   2,236
+placement       port buffers                1,268
+placement       select tree buffers         219
+placement       tile input and pair buffers 187
+placement       other                       1
+clock tree      hold buffers                4,162
+clock tree      register clock balance      1,035
+clock tree      clock tree                  706
+clock tree      slew and length repeaters   281
+clock tree      tile clock tree             73
+clock tree      setup buffers and clones    47
+clock tree      scan enable delay cells     2
+global route    repeaters, setup buffers    57
+ECO             hold buffers                1,888
+ECO             slew and length repeaters   191
+ECO             clock leaf copies           19
+ECO             setup buffers and clones    7
+ECO             other                       2
+all             standard cells              32,917
+==============  ==========================  ======
+
+Hold buffers are the largest class the flow adds: 4,162 from the clock
+tree stage and 1,888 from the ECO's first round, which found 1,600
+endpoints under hold at FF after routing (worst -80.3 ps before the round).
+Their structural cause on P15 is open. The worst paths run between leaves
+of different gated clocks in ``distribute`` (``first_flags`` on a
+``clk_regs`` leaf into ``first_data_flags`` on a leaf of ``output_clk``,
+whose 18 sinks span 31 um around the north end of ``input_fifo[5]``), and
+into the input SRAMs' read addresses.
+
+10 What follows
+===============
+
+- Run P18: P15's placement with the corrected ``scan_order.tcl``, through
+  the clock tree stage and global routing; equivalence on its clock tree
+  database must pass with the held scan inputs before it is routed.
+- The ECO's hold repair put 1,888 cells into the densest routing of the
+  top, and its routing stayed at 675 violations there. Find why 1,600
+  endpoints miss hold at FF after routing (worst -80.3 ps) while the clock
+  tree stage met it on placement estimates, and fix it in the tree (leaves
+  of gated clocks around the input SRAMs' north ends) before the ECO has
+  to.
+- The gcell row on the input SRAMs' top edge keeps almost no horizontal
+  capacity. Variant P17 tries SRAM stacks of two rows of cuts
+  (``SRAM_STACK_ROWS`` = 2), to be judged at global route.
+- The ECO's second round stopped with GRT-0703 on the first round's
+  routing; it must be run again once the first round routes clean.

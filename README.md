@@ -35,40 +35,31 @@ The tile's timing views miss the project's own 7 ps agreement with the
 routed netlist (`scripts/model_check.py`): clock-to-output is up to 47.9 ps
 short at SS on outputs with long wires to the pin.
 
-The top's latest routed database is run P10 (`runs/p9_p10_top_second_eco.rst`),
-lost with the old build machine. Its last full `signoff run` (on P9, the same
-placement) passed 24 checks, drc and LVS among them. Timed and analysed again
-under the current limits, P10 held hold at every mode and corner (+8.4 ps),
-kept every pin within the slew and capacitance limits and every port
-register within 50 ps of the mean, and left open setup -5.7 ps at SS
-(`m_axis_tready` and `scan_in[7]`), clock slew of 78.8 ps at TT on 11 pins,
-and a static drop of 2.62% (VDD) and 2.73% (VSS) against 2.5%. Flat timing
-of the cluster on P10 read setup -30.3 ps and hold +0.9 ps, skew through the
-hierarchy 98.8 ps and link skew 50.6 ps. Run P11 (`runs/p11_top_band_grid.rst`)
-rebuilt the top with a grid that doubles the band stacks (1.94% and 1.78% on
-P10's placement) and was lost in its ECO. Run P12 rebuilds the top on T12's
-views with P11's fixes, the tile links drawn as routed wires after global
-routing, and the scan chains regrouped by clock leaf after the tree (3,091
-hops between leaves down to 451). Its global route ends with no overflow and
-setup -44.1 ps on 335 endpoints, against -91.9 ps on 585 in P11. Its
-detailed routing stopped after three hours at 13 violations, in one window
-above `input_fifo[5]` where the tree builder had stacked 16 BUFx24 of
-several gated clocks (78% cell density against 60%). Run P15
-(`runs/p15_top_clock_spread.rst`) moves the tree's stacked buffers apart
-after the tree (`flow/gunma_vep/clock_spread.tcl`): the window fell to 64%,
-global route ended with no overflow at -21.2 ps, and detailed routing
-converged to no violation in 1 h 54 min. P15's routed top reads setup
--40.75 ps at SS before the ECO. Its ECO chain stopped in the first round,
-whose repairs had reached setup -8.3 ps and hold +10.0 ps, when the router
-found a flop's scan enable pin without an access point (DRT-1231). A full
-`signoff run` on P15's routed top before the ECO passed drc, LVS and
-routing, and the project's pin alignment check passed on all 6,612 links;
-the checks that read the netlist did not run, because the flow had named
-some buffers' output nets as the buffers themselves (fixed in the flow).
-Placed again with that fix (P16), the top overflowed at global route on the
-gcell row along the input SRAMs' top edge, which has almost no horizontal
-capacity left; that row is the next cause to fix. The top's final figures
-therefore still come from P10.
+The top is not signed off, and its final figures still come from run P10
+(`runs/p9_p10_top_second_eco.rst`), lost with the old build machine. Its
+last full `signoff run` (on P9, the same placement) passed 24 checks, drc
+and LVS among them. P10 held hold at every mode and corner (+8.4 ps), and
+left open setup -5.7 ps at SS, clock slew of 78.8 ps at TT on 11 pins, and
+a static drop of 2.62% (VDD) and 2.73% (VSS) against 2.5%.
+
+The top has since been rebuilt on T12's views (runs P11 to P15, records in
+`runs/`): a grid with twice the band stacks, the tile links drawn as routed
+wires, the scan chains regrouped by clock leaf, and the tree's stacked
+buffers moved apart. Run P15 (`runs/p15_top_clock_spread.rst`) is the first
+to route clean since P10 (1 h 54 min), and the committed flow rebuilds it
+from synthesis bit for bit, its routed database included. A full `signoff
+run` on P15 before the ECO passed drc, LVS and routing. After the ECO's
+first round, the netlist checks ran on the top for the first time since P9
+(its nets named as cells were renamed in a new first ECO stage) and found a
+functional fault: gate-level simulation failed, and equivalence traced it
+to the scan chain regrouping of the clock tree stage, which had moved a
+repair buffer that also fed functional logic to another flop. The fault is
+fixed in `flow/gunma_vep/scan_order.tcl`, and P15's netlist stands
+rejected. The same round's hold repair added 1,888 hold cells, its routing
+kept 675 violations around the north end of `input_fifo[5]`, and its second
+round stopped (GRT-0703). Pin alignment passed on P15 before and after the
+ECO (6,612 of 6,612). Run P18, P15's placement with the corrected stage, is
+the next to be routed.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
 
@@ -99,7 +90,7 @@ behind them (`runs/`).
 | Routed setup and hold, top | 0 | setup -5.7 ps at SS (m_axis_tready into stream_out, scan_in[7] into a tile), hold +8.4 ps; flat timing of the cluster setup -30.3 ps, hold +0.9 ps | P10 sign-off checks, P10 flat timing |
 | Skew through the hierarchy | 100 ps | 98.8 ps at SS | P10 flat timing |
 | Skew on tile-to-tile links | 100 ps | 50.6 ps at SS, 24.7 ps at FF; every link holds by at least 116.6 ps at FF | P10 flat timing |
-| Pin alignment | every link straight on one track | 6,600 of 6,612 | P10 |
+| Pin alignment | every link straight on one track | 6,612 of 6,612, before and after the ECO's first round | P15 |
 | IR drop, top | 2.5% | VDD 2.62%, VSS 2.73%, in the south band; 1.94% and 1.78% with run P11's grid on P10's placement | P10 sign-off checks, P11 probe |
 | Port registers, top | within 50 ps of the mean | within 50 ps | P10 sign-off checks |
 | Clock slew, top | 60 ps at TT | 78.8 ps on 11 of 5,136 register clock pins | P10 sign-off checks |
