@@ -530,6 +530,26 @@ run.
      - 675 (router)
      - 4,599.3 (standard cells, sign-off)
      - 32,917
+   * - P18
+     - gunma_vep
+     - global route, P15's placement with the corrected scan regrouping (stopped)
+     -
+     -
+     -
+     - 0 (29 extra iterations)
+     -
+     -
+     -
+   * - P17
+     - gunma_vep
+     - global route, SRAM stacks of two rows of cuts
+     - +2.7
+     -
+     -
+     - 0
+     -
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -569,3 +589,5 @@ tiles and 21 SRAMs.
   buffers moved apart; detailed routing converged to no violation; the
   flow repeated to the routed database; the ECO's first round and the
   sign-off that found the scan regrouping's functional fault.
+- ``p17_top_sram_stacks.rst``: runs P17 and P18, SRAM stacks of two rows of
+  cuts for the gcell row on the input SRAMs' top edge.

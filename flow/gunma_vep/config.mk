@@ -92,6 +92,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL     = $(TOP_FLOW)/pdn.tcl
+# Two rows of cuts in the SRAM grid's M5-to-M8 stacks: with eight, their M6
+# pads closed that layer's tracks under every M8 strap over an SRAM, and the
+# gcell row on the input SRAMs' top edge overflowed (runs P12, P13, P16).
+export SRAM_STACK_ROWS ?= 2
 
 # =============================================================================
 # Placement
@@ -182,6 +186,8 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_CLOCK_EDITS ?= 1
 export ECO_TILE_BUFFER  = BUFx4f_ASAP7_75t_L
 export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# Sites kept free on each side of the ECO's new cells while they are legalized
+export ECO_NEW_CELL_PADDING ?= 1
 # Passes of the ECO's detailed routing. A clean ECO route ends in a few; on
 # run P12 each pass after the fifth took 15 to 25 minutes over one window,
 # so the bound keeps a chain inside a session, and sign-off's drc then

@@ -315,7 +315,23 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# New cells keep ECO_NEW_CELL_PADDING sites free on each side. On run P15
+# the first round put 1,888 hold cells into the densest routing of the top,
+# and its routing kept 675 violations there, most of them at M1 and M2 pins
+# beside the supply rails.
+set padding $::env(ECO_NEW_CELL_PADDING)
+set padded {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    dpl::set_padding_inst $inst $padding $padding
+    lappend padded $inst
+  }
+}
 detailed_placement
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -5,7 +5,8 @@
 
 # openroad -python flow/gunma_vep/grid_image.py DATABASE PNG X0 Y0 X1 Y1
 # SRAMs, tiles and cells are drawn as boxes, with the M3 and M8 straps of
-# both nets and the cuts from M3 up, inside the window given in um.
+# both nets and the stacks from M3 and M5 up (the SRAM grid's), inside the
+# window given in um.
 
 import sys
 
@@ -60,7 +61,7 @@ for net_name in ("VDD", "VSS"):
                 continue
             if shape.isVia():
                 via = shape.getTechVia() or shape.getBlockVia()
-                if via.getBottomLayer().getName() == "M3":
+                if via.getBottomLayer().getName() in ("M3", "M5", "M6"):
                     draw("stack", box)
             elif shape.getTechLayer().getName() in ("M3", "M8"):
                 draw(f"{net_name}_{shape.getTechLayer().getName()}", box)

@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. p17_top_sram_stacks.rst : run P17, SRAM stacks of two rows of cuts
+.. ===========================================================================
+
+==============================================================
+Run P17: SRAM stacks of two rows of cuts, and run P18
+==============================================================
+
+1 Cause
+=======
+
+Runs P12, P13 and P16 overflowed at global route on the gcell row at
+y = 34.8 um, which lies inside the input SRAMs just below their top edge
+(35.76 um), and P15 needed 14 extra iterations there. Over an SRAM, M2 and
+M4 are closed by its obstruction, and M8 carries the mesh straps, so M6 is
+the only horizontal layer left. The SRAM grid joins its M5 straps (one per
+net every 1.08 um) to each M8 strap with a stack of eight rows of cuts,
+whose pads on M6 stand 0.614 um tall. Under each M8 strap, a pad every
+1.08 um closes M6 across the whole SRAM width, and the strap at
+y = 34.3 to 35.5 um covers that row.
+
+2 Change
+========
+
+``SRAM_STACK_ROWS`` (``flow/gunma_vep/config.mk``) sets the rows of cuts
+of the SRAM grid's M5-to-M8 stacks, now 2. An SRAM draws about 7.8 mA at
+1 GHz over 48 stacks a net, about 0.16 mA each, so four cuts a layer keep
+the stack's drop well under 1 mV. The drop is judged in the sign-off's IR
+analysis once the top is routed.
+
+The window below (x 203 to 228 um, y 28 to 40 um, from
+``flow/gunma_vep/grid_image.py`` on the clock tree databases) shows the
+north end of ``input_fifo[5]`` (orange) with the stacks in black, on P15
+with eight rows and on P17 with two.
+
+.. image:: img/gunma_vep_p15_sram_stacks.png
+   :width: 450
+
+.. image:: img/gunma_vep_p17_sram_stacks.png
+   :width: 450
+
+3 Global route
+==============
+
+P17 runs the committed flow from the floorplan, with the corrected scan
+regrouping (``p15_top_clock_spread.rst``, section 9). Its placement differs
+from P15's, since the grid changed. Run P18 carried P15's placement through
+the corrected clock tree stage with the old stacks. Both used 8 threads.
+
+======================================  ============  ============  ============
+Figure                                  P15           P18           P17
+======================================  ============  ============  ============
+SRAM stack rows of cuts                 8             8             2
+Tree buffers moved apart                172 of 450                  143 of 430
+Scan hops between leaves after regroup  451                         463
+Hold buffers of the tree stage          868                         998
+Extra global route iterations           14            29            10
+Overflow after global route             0             0             0
+Track usage                             6.51%         6.65%         6.42%
+Setup before global route repair        -82.2 ps, 564 endpoints      -49.6 ps, 145 endpoints
+Setup after global route repair         -21.2 ps      (stopped)     +2.7 ps
+======================================  ============  ============  ============
+
+P18 needed 29 of the 30 extra iterations on P15's placement, so P15's clean
+global route had been near the edge. P18 was stopped after global routing
+and P17 taken on.
+
+Equivalence (``signoff run --only equiv``, with the held tile scan inputs)
+passed on P17's clock tree database, nets named as cells renamed as in the
+ECO. The same check failed on P15's clock tree database and passed on its
+placed one.
+
+4 Not yet measured
+==================
+
+P17's detailed routing was started on 8 threads. Its static drop, and
+whether the router converges around the input SRAMs' north ends, are not
+yet known.
