@@ -46,8 +46,9 @@ The top has since been rebuilt on T12's views (runs P11 to P15, records in
 `runs/`): a grid with twice the band stacks, the tile links drawn as routed
 wires, the scan chains regrouped by clock leaf, and the tree's stacked
 buffers moved apart. Run P15 (`runs/p15_top_clock_spread.rst`) is the first
-to route clean since P10 (1 h 54 min), and the committed flow rebuilds it
-from synthesis bit for bit, its routed database included. A full `signoff
+to route clean since P10 (1 h 54 min), and the flow as committed then
+rebuilt it from synthesis bit for bit on 8 threads, its routed database
+included. A full `signoff
 run` on P15 before the ECO passed drc, LVS and routing. After the ECO's
 first round, the netlist checks ran on the top for the first time since P9
 (its nets named as cells were renamed in a new first ECO stage) and found a
@@ -58,8 +59,11 @@ fixed in `flow/gunma_vep/scan_order.tcl`, and P15's netlist stands
 rejected. The same round's hold repair added 1,888 hold cells, its routing
 kept 675 violations around the north end of `input_fifo[5]`, and its second
 round stopped (GRT-0703). Pin alignment passed on P15 before and after the
-ECO (6,612 of 6,612). Run P18, P15's placement with the corrected stage, is
-the next to be routed.
+ECO (6,612 of 6,612). Run P17 (`runs/p17_top_sram_stacks.rst`) gives the
+SRAM grid's stacks two rows of cuts in place of eight, which opens M6 over
+the SRAMs: with the corrected regrouping, its global route ends with no
+overflow after 10 extra iterations and setup +2.7 ps, and equivalence
+passes on its clock tree database. P17 is in detailed routing.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
 
