@@ -325,6 +325,22 @@ all             standard cells              32,917
 Hold buffers are the largest class the flow adds: 4,162 from the clock
 tree stage and 1,888 from the ECO's first round, which found 1,600
 endpoints under hold at FF after routing (worst -80.3 ps before the round).
+The sign-off's timing of P15's routed database before the ECO (``timing/func/FF/sta.tsv``)
+lists 1,498 endpoints under hold at FF, grouped below by start and end:
+
+==================================  =========
+Start to end                        Endpoints
+==================================  =========
+tile outputs to ``collect`` flops   450
+``m_axis_tready`` to ``stream_out`` 323
+``stream_out`` to ``stream_out``    149
+``stream_in`` to input SRAM data    140
+``stream_in`` to ``configuration``  122
+``collect`` to output SRAM data     112
+``distribute`` to ``distribute``    90
+other                               112
+==================================  =========
+
 Their structural cause on P15 is open. The worst paths run between leaves
 of different gated clocks in ``distribute`` (``first_flags`` on a
 ``clk_regs`` leaf into ``first_data_flags`` on a leaf of ``output_clk``,
