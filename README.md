@@ -173,6 +173,17 @@ a test:
   `vep_tile_control.sv` (`clamp_shift`) is one, though it runs on the
   configuration at run time. Its three arms are reached by the committed
   cases, as the model shows, but the coverage figure leaves them out.
+- The top's routing leaves hold misses for the ECO: run P15 had 1,498
+  endpoints under hold at FF after routing (450 from tile outputs into
+  `collect`, 323 from `m_axis_tready`), and the ECO's 1,888 hold cells
+  crowded the routing around the north end of `input_fifo[5]`, where 675
+  router violations stayed (`runs/p15_top_clock_spread.rst`). The ECO now
+  pads its new cells by a site; the hold misses themselves are not yet
+  fixed at their cause.
+- The sign-off's equivalence check holds the row-0 tiles' `south_scan_in`
+  pins, which the stitch drives from the top's last flop of each chain
+  where the RTL drives them from the `scan_in` ports. The tiles read them
+  only in scan shift, which the project's scan shift simulation covers.
 - The four-state reset check runs on netlists only: Icarus 13 cannot
   elaborate `vep_tile_control.sv` (a genvar in a clock-gate port expression).
 
