@@ -359,6 +359,12 @@ into the input SRAMs' read addresses.
   tree stage met it on placement estimates, and fix it in the tree (leaves
   of gated clocks around the input SRAMs' north ends) before the ECO has
   to.
+- The ECO now keeps a site free on each side of its new cells while it
+  legalizes them (``ECO_NEW_CELL_PADDING``). A trial of the first round
+  with it on P15's routed database (variant P15b, 7 threads) ended its
+  first routing pass at 10,288 violations, against 10,533 without it, and
+  was stopped in its second pass to give the cores to P17's routing, so
+  its effect on the violations that stayed is not measured.
 - The gcell row on the input SRAMs' top edge keeps almost no horizontal
   capacity. Variant P17 tries SRAM stacks of two rows of cuts
   (``SRAM_STACK_ROWS`` = 2), to be judged at global route.

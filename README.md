@@ -178,8 +178,8 @@ a test:
   `collect`, 323 from `m_axis_tready`), and the ECO's 1,888 hold cells
   crowded the routing around the north end of `input_fifo[5]`, where 675
   router violations stayed (`runs/p15_top_clock_spread.rst`). The ECO now
-  pads its new cells by a site; the hold misses themselves are not yet
-  fixed at their cause.
+  pads its new cells by a site, whose effect on routing is not yet
+  measured; the hold misses themselves are not yet fixed at their cause.
 - The sign-off's equivalence check holds the row-0 tiles' `south_scan_in`
   pins, which the stitch drives from the top's last flop of each chain
   where the RTL drives them from the `scan_in` ports. The tiles read them
