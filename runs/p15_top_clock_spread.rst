@@ -350,9 +350,9 @@ into the input SRAMs' read addresses.
 10 What follows
 ===============
 
-- Run P18: P15's placement with the corrected ``scan_order.tcl``, through
-  the clock tree stage and global routing; equivalence on its clock tree
-  database must pass with the held scan inputs before it is routed.
+- Route a top with the corrected ``scan_order.tcl``: run P17
+  (``p17_top_sram_stacks.rst``), whose clock tree database passes
+  equivalence with the held scan inputs, is in detailed routing.
 - The ECO's hold repair put 1,888 cells into the densest routing of the
   top, and its routing stayed at 675 violations there. Find why 1,600
   endpoints miss hold at FF after routing (worst -80.3 ps) while the clock
@@ -366,7 +366,6 @@ into the input SRAMs' read addresses.
   was stopped in its second pass to give the cores to P17's routing, so
   its effect on the violations that stayed is not measured.
 - The gcell row on the input SRAMs' top edge keeps almost no horizontal
-  capacity. Variant P17 tries SRAM stacks of two rows of cuts
-  (``SRAM_STACK_ROWS`` = 2), to be judged at global route.
+  capacity: P17 gives the SRAM grid's stacks two rows of cuts.
 - The ECO's second round stopped with GRT-0703 on the first round's
   routing; it must be run again once the first round routes clean.
