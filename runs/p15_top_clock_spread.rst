@@ -356,9 +356,10 @@ into the input SRAMs' read addresses.
 - The ECO's hold repair put 1,888 cells into the densest routing of the
   top, and its routing stayed at 675 violations there. Find why 1,600
   endpoints miss hold at FF after routing (worst -80.3 ps) while the clock
-  tree stage met it on placement estimates, and fix it in the tree (leaves
-  of gated clocks around the input SRAMs' north ends) before the ECO has
-  to.
+  tree stage met it on placement estimates, and fix it at its cause (the
+  tile outputs into ``collect`` and ``m_axis_tready`` into ``stream_out``
+  first, then the gated ``distribute`` leaves around the input SRAMs'
+  north ends) before the ECO has to.
 - The ECO now keeps a site free on each side of its new cells while it
   legalizes them (``ECO_NEW_CELL_PADDING``). A trial of the first round
   with it on P15's routed database (variant P15b, 7 threads) ended its
