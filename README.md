@@ -65,7 +65,7 @@ the SRAMs: with the corrected regrouping, its global route ends with no
 overflow after 10 extra iterations and setup +2.7 ps, and equivalence
 passes on its clock tree database. P17 is in detailed routing.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
-empty HOME passed every lane in 22 minutes on a clean clone of commit 5b57e70.
+empty HOME passed every lane in 11 minutes on a clean clone of commit 00f8969.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -203,7 +203,7 @@ four-state reset simulations of the stitched tile, each of which must also
 fail on a broken copy; the 12-tile bench (`scripts/bench12.sh`), which
 must also fail on a flipped expected bit; and the result-slice valid check
 (`scripts/slice_valid_check.sh`), which must also fail on broken tiles. A run of `.ci/run` with an empty HOME on a clean clone
-of commit 5b57e70 passed every lane in 22 minutes.
+of commit 00f8969 passed every lane in 11 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
