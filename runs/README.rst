@@ -550,6 +550,16 @@ run.
      -
      -
      -
+   * - P17
+     - gunma_vep
+     - detailed route, 1 h 11 min on 8 threads
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),

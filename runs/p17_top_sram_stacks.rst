@@ -70,9 +70,28 @@ passed on P17's clock tree database, nets named as cells renamed as in the
 ECO. The same check failed on P15's clock tree database and passed on its
 placed one.
 
-4 Not yet measured
+4 Detailed routing
 ==================
 
-P17's detailed routing was started on 8 threads. Its static drop, and
-whether the router converges around the input SRAMs' north ends, are not
-yet known.
+P17's detailed routing converged to no violation on 8 threads in 1 h 11 min
+(P15: 1 h 54 min):
+
+=========  ==========
+Pass       Violations
+=========  ==========
+0          16,354
+1          2,609
+2          1,876
+3          166
+4          28
+5          8
+6          3
+7          2
+8          2
+9          0
+=========  ==========
+
+P17 then became the top's ``base`` variant (P15's folders were kept as
+variant ``p15``), and its ECO chain (``make top-views``) was started. Its
+static drop, its timing after routing and the router's result around the
+input SRAMs' north ends after the ECO are not yet known.

@@ -63,7 +63,8 @@ ECO (6,612 of 6,612). Run P17 (`runs/p17_top_sram_stacks.rst`) gives the
 SRAM grid's stacks two rows of cuts in place of eight, which opens M6 over
 the SRAMs: with the corrected regrouping, its global route ends with no
 overflow after 10 extra iterations and setup +2.7 ps, and equivalence
-passes on its clock tree database. P17 is in detailed routing.
+passes on its clock tree database. Its detailed routing converged to no
+violation in 1 h 11 min (P15: 1 h 54 min), and its ECO chain is running.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 11 minutes on a clean clone of commit 00f8969.
 
