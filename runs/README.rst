@@ -552,10 +552,10 @@ run.
      -
    * - P17
      - gunma_vep
-     - detailed route, 1 h 11 min on 8 threads
+     - detailed route, 1 h 11 min on 8 threads; ECO stopped (GRT-0703)
+     - -117.6
      -
-     -
-     -
+     - -63.6
      - 0
      - 0 (router)
      -

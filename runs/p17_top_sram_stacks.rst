@@ -92,6 +92,28 @@ Pass       Violations
 =========  ==========
 
 P17 then became the top's ``base`` variant (P15's folders were kept as
-variant ``p15``), and its ECO chain (``make top-views``) was started. Its
-static drop, its timing after routing and the router's result around the
-input SRAMs' north ends after the ECO are not yet known.
+variant ``p15``), and its ECO chain (``make top-views``) was started.
+
+5 ECO
+=====
+
+On the extracted routing, P17 reads setup -117.6 ps at SS against P15's
+-40.7 ps, although its global route had ended at +2.7 ps::
+
+    [INFO FLW-0973] eco_clock_align: before, tile pins 404.4 ps (spread 39.2), registers 739.6 ps, insertion 292.3 ps, gap +42.9 ps, setup -117.6 ps, hold -63.6 ps
+    [INFO FLW-0993] port_budgets: reference offsets -91.3 ps at slow and -77.7 ps at fast; 2073 port delays moved
+    [INFO FLW-0980] eco_place_route: after the long nets, setup -92.8 ps, hold -58.7 ps, 0 pins over the slew limit, 0 over the capacitance limit
+
+The first placed round then stopped at the first move of its setup repair
+(559 endpoints, worst ``stream_out/skid_data[487]``), as P15's second round
+had::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+P17 has no router violation, so the error does not come from a broken
+route. A second try took the wires off every net of a cell that the round
+had added, resized or moved before each timing repair; it stopped at the
+same point, so that change was not kept. Which net the global router
+cannot reach is not yet known (the message names none). P15's first round,
+with the same stage, passed this point. P17 has therefore no database
+after the ECO, and no sign-off run. Its static drop is not yet known.

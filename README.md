@@ -64,7 +64,10 @@ SRAM grid's stacks two rows of cuts in place of eight, which opens M6 over
 the SRAMs: with the corrected regrouping, its global route ends with no
 overflow after 10 extra iterations and setup +2.7 ps, and equivalence
 passes on its clock tree database. Its detailed routing converged to no
-violation in 1 h 11 min (P15: 1 h 54 min), and its ECO chain is running.
+violation in 1 h 11 min (P15: 1 h 54 min). On the extracted routing it reads
+setup -117.6 ps at SS, and its ECO stopped at the first move of the setup
+repair with GRT-0703 (a pin that the global router's copy of the routing
+does not reach), as P15's second round had; the cause is open.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 11 minutes on a clean clone of commit 00f8969.
 
