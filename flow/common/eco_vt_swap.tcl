@@ -18,16 +18,22 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 
+# The top reads its SDC after the parasitics, as sign-off does, since the
+# port budgets take their reference register when the SDC is read
+# (eco_place_route.tcl), and then moves them to sign-off's reference at each
+# corner. The tile's flow leaves PORT_BUDGETS_TCL unset and keeps the order
+# and references of its signed-off runs T10 and T12.
+set top_budgets [info exists ::env(PORT_BUDGETS_TCL)]
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
+if {!$top_budgets} {
+  read_sdc $::env(FUNC_SDC_FILE)
+}
 source $::env(LAYER_PARASITICS_FILE)
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
-# The top's port budgets at sign-off's reference registers. The tile's flow
-# leaves PORT_BUDGETS_TCL unset and keeps the references of its signed-off
-# run T10.
-if {[info exists ::env(PORT_BUDGETS_TCL)]} {
+if {$top_budgets} {
+  read_sdc $::env(FUNC_SDC_FILE)
   source $::env(PORT_BUDGETS_TCL)
   align_port_budgets core_clk slow fast $::env(RESULTS_DIR)/eco_port_budgets.sdc
 }

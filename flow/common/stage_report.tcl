@@ -11,8 +11,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
 
-set ::clock_tree_built [expr {[env_var_exists_and_non_empty CLOCK_TREE_BUILT] && $::env(CLOCK_TREE_BUILT)}]
-read_sdc $::env(FUNC_SDC_FILE)
 # A routed stage is read with its extracted SPEF at each corner, since one
 # annotation for both corners leaves the fast corner's hold a few ps off.
 source $::env(LAYER_PARASITICS_FILE)
@@ -26,6 +24,12 @@ if {[env_var_exists_and_non_empty STAGE_SPEF]} {
 } else {
   estimate_parasitics -placement
 }
+# The SDC after the parasitics, as sign-off reads it: its port budgets take
+# their reference register when it is read. Read before them on P17's routed
+# database, the clock alignment stage read setup -117.6 ps where sign-off
+# read -17.6 ps.
+set ::clock_tree_built [expr {[env_var_exists_and_non_empty CLOCK_TREE_BUILT] && $::env(CLOCK_TREE_BUILT)}]
+read_sdc $::env(FUNC_SDC_FILE)
 
 # =============================================================================
 # Cells

@@ -14,12 +14,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
+# The SDC after the parasitics, as sign-off reads it (eco_place_route.tcl)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
 
 set block [ord::get_db_block]
 

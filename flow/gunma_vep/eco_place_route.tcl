@@ -14,8 +14,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 
 # Placement estimates first, then the extracted SPEF over every net it
@@ -27,6 +25,15 @@ estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
+
+# The SDC is read once the parasitics are in, as sign-off reads it: its port
+# budgets take their reference register when it is read. Read before them,
+# on P17's routed database, the reference was a register 151 ps after the
+# mean arrival at SS, and this stage read setup at -115.2 ps where sign-off
+# read -17.6 ps; its hold repair then placed 36 cells for 1,649 endpoints,
+# held back by that setup.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
 source $::env(PORT_BUDGETS_TCL)
 align_port_budgets core_clk slow fast $::env(RESULTS_DIR)/eco_port_budgets.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -289,7 +296,11 @@ dict for {name pins} $long {
 utl::info FLW 986 "eco_place_route: $cut long nets split, $repeated repeaters for pins on nets of few loads"
 report_state "after the long nets"
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_gate_cloning
+# No buffer is removed: with the incremental global route open, removing a
+# buffer merges its two nets' routes at the buffer's pins, and the routes
+# that detailed routing left have no segment there. Runs P15 (second round)
+# and P17 stopped with GRT-0703 at the first such move.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_gate_cloning -skip_buffer_removal
 report_state "after setup repair"
 
 # Hold delay cells, as in the clock tree stage. With buffers alone the
