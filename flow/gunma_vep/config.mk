@@ -178,6 +178,9 @@ export ECO_SETUP_FLOOR  = 40
 # wire-bound leaves (run P7: 97.9 ps at SS and 93.0 ps at TT) and sign-off
 # allows 60 ps there.
 export ECO_CLOCK_SLEW   = 55
+# Clock sinks farther than this from their leaf driver, in um along the
+# leaf's long side, get a copy of the driver (eco_place_route.tcl)
+export ECO_CLOCK_REACH  = 20
 # repair_design in the placed ECO aims 20% under the slew limit on the nets
 # it changes, which it times on placement estimates. On run P8 the routed
 # configuration nets read up to twice their estimate.

@@ -137,13 +137,125 @@ global_route -start_incremental
 # The leaves along the west and south edges stretch over up to 150 um, and
 # their far registers saw a clock slew of up to 93 ps at TT against 60 ps
 # (run P7). Each leaf whose slow-corner slew passes ECO_CLOCK_SLEW at some
-# sink is split, with a copy of its driver for the far half.
+# sink is split by position against its driver: the sinks more than
+# ECO_CLOCK_REACH um from the driver along the leaf's long side get, for each
+# side, a copy of the driver up to that distance towards their centre, fed
+# from the driver's own input net, so that they keep the leaf's number of
+# buffers. P17's first round cut leaves at the median of their loads with a
+# buffer after the driver: a leaf whose driver stood in the middle of its
+# registers kept a cluster 40 um away (200 ps of clock slew at TT after
+# routing), and the far halves arrived a buffer later (a port register
+# 104 ps after the mean at SS).
 # Pin properties read in the SDC's unit, ps.
 set leaves {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
     dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
   }
+}
+
+# Nets whose loads moved to another net without a new or changed cell on
+# them; their wires are taken off with the touched nets' below.
+set ::eco_split_nets {}
+
+# Returns the number of driver copies made for the leaf net db_net.
+proc split_clock_leaf {db_net name} {
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  # Only a buffer or an inverter is copied: a clock gate's copy would be a
+  # second gate for one enable.
+  if {![regexp {^(BUF|INV)} [$master getName]] || [llength $inputs] != 1} {
+    utl::info FLW 1017 "eco_place_route: clock leaf [$db_net getName] driven by [$master getName], not split"
+    return 0
+  }
+  set input [lindex $inputs 0]
+  set input_net [$input getNet]
+
+  # Long side of the leaf, driver included
+  lassign [pin_centre $driver] driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  set placed {}
+  foreach sink $sinks {
+    lassign [pin_centre $sink] x y
+    lappend xs $x
+    lappend ys $y
+    lappend placed [list $sink $x $y]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set origin [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set reach [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)]
+
+  set groups [dict create low {} high {}]
+  foreach item $placed {
+    set at [lindex $item $axis]
+    if {$at < $origin - $reach} {
+      dict lappend groups low $item
+    } elseif {$at > $origin + $reach} {
+      dict lappend groups high $item
+    }
+  }
+
+  set copies 0
+  dict for {side group} $groups {
+    if {[llength $group] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item sink x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    # Towards the group's centre by at most ECO_CLOCK_REACH, so that the
+    # driver's input net, whose driver may be a small balance buffer, stays
+    # short. A copy at the centre of a group 70 um away, fed by a BUFx2, read
+    # 126 ps of slew at its sinks on placement estimates.
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set distance [expr {hypot($centre_x - $driver_x, $centre_y - $driver_y)}]
+    set step [expr {$distance > $reach ? double($reach) / $distance : 1.0}]
+    set x [expr {round($driver_x + $step * ($centre_x - $driver_x)) - [$master getWidth] / 2}]
+    set y [expr {round($driver_y + $step * ($centre_y - $driver_y)) - [$master getHeight] / 2}]
+    set copy [odb::dbInst_create $block $master ${name}_$side]
+    set net [odb::dbNet_create $block ${name}_${side}_net]
+    $net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+    [$copy findITerm [[$driver getMTerm] getName]] connect $net
+    foreach item $group {
+      set sink [lindex $item 0]
+      $sink disconnect
+      $sink connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  if {$copies > 0} {
+    lappend ::eco_split_nets $db_net
+  }
+  return $copies
 }
 
 # The last round makes no clock edits (ECO_CLOCK_EDITS = 0), so that every
@@ -155,14 +267,15 @@ if {!$::env(ECO_CLOCK_EDITS)} {
   set leaves {}
 }
 set split 0
+set copies 0
 foreach name [dict keys $leaves] {
-  set net [get_nets $name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] == 1} {
-    incr split [split_net $net [get_property [get_cells -of_objects $driver] ref_name] eco_clock_split_$split]
+  set made [split_clock_leaf [sta::sta_to_db_net [get_nets $name]] eco_clock_split_$split]
+  if {$made > 0} {
+    incr split
+    incr copies $made
   }
 }
-utl::info FLW 981 "eco_place_route: $split clock leaves split"
+utl::info FLW 981 "eco_place_route: $split clock leaves split with $copies driver copies"
 
 # The estimator is left inconsistent by this point: repair_design stopped
 # with EST-0104 on run P9, in rounds with and without edits. The parasitics
@@ -367,6 +480,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::eco_split_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
