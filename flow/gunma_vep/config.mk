@@ -181,6 +181,16 @@ export ECO_CLOCK_SLEW   = 55
 # Clock sinks farther than this from their leaf driver, in um along the
 # leaf's long side, get a copy of the driver (eco_place_route.tcl)
 export ECO_CLOCK_REACH  = 20
+# Clock leaves whose latest port register (ECO_TRIM_REGISTERS) lies more
+# than ECO_TRIM_LATE ps after the mean arrival at SS lose a balance buffer,
+# unless their earliest would then lie more than ECO_TRIM_EARLY ps before
+# it (eco_place_route.tcl); sign-off holds port registers within 50 ps of
+# the mean, and the leaf splits add 10 to 30 ps to a leaf
+export ECO_TRIM_LATE      = 25
+export ECO_TRIM_EARLY     = 40
+export ECO_TRIM_REGISTERS = ^stream_(in|out)/
+# A BUFx2 balance buffer that a leaf split gives more loads becomes this
+export ECO_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
 # repair_design in the placed ECO aims 20% under the slew limit on the nets
 # it changes, which it times on placement estimates. On run P8 the routed
 # configuration nets read up to twice their estimate.

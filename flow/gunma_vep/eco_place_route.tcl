@@ -154,9 +154,117 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
+
 # Nets whose loads moved to another net without a new or changed cell on
 # them; their wires are taken off with the touched nets' below.
 set ::eco_split_nets {}
+
+# Clock leaf trim. The clock tree stage delays early leaves with balance
+# buffers (BUFx2) toward the mean arrival on placement estimates, and
+# routing then made the long west-edge leaves of stream_out late: on P17's
+# routed database 10 port registers lay more than 50 ps after the mean at
+# SS, and after the first round's leaf splits, which load the balance
+# buffers, 103 did. Each leaf whose latest port register (a name that
+# ECO_TRIM_REGISTERS matches) lies more than ECO_TRIM_LATE ps after the mean
+# at SS loses the balance buffer in front of its driver, unless its earliest
+# would then lie more than ECO_TRIM_EARLY ps before the mean. Other leaves
+# keep their balance: an earlier collect leaf would lose hold on the tile
+# outputs. Arrivals are read on the SPEF.
+proc clock_arrival_ps {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set found {}
+  dict for {clock corners} $times {
+    if {[dict exists $corners slow]} {
+      set found [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return $found
+}
+
+set trimmed 0
+if {$::env(ECO_CLOCK_EDITS) && $::env(ECO_TRIM_LATE) > 0} {
+  lassign [::clock_arrival::measure core_clk] clock_name arrivals means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set offsets {}
+  dict for {pin corners} $arrivals {
+    if {![dict exists $corners slow]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {![regexp $::env(ECO_TRIM_REGISTERS) [[$iterm getInst] getName]]} {
+      continue
+    }
+    dict lappend offsets [[$iterm getNet] getName] [expr {[dict get $corners slow] * 1e12 - $mean}]
+  }
+  dict for {name leaf} $offsets {
+    set late [tcl::mathfunc::max {*}$leaf]
+    set early [tcl::mathfunc::min {*}$leaf]
+    if {$late <= $::env(ECO_TRIM_LATE)} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend driver_input $iterm
+      }
+    }
+    if {[llength $driver_input] != 1} {
+      continue
+    }
+    set driver_input [lindex $driver_input 0]
+    set balance_net [$driver_input getNet]
+    set balance ""
+    set loads 0
+    foreach iterm [$balance_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set balance [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$balance eq "" || $loads != 1 || ![string match register_clock_balance_* [$balance getName]]} {
+      continue
+    }
+    set balance_input ""
+    foreach iterm [$balance getITerms] {
+      if {[$iterm isInputSignal]} {
+        set balance_input $iterm
+      }
+    }
+    set before_balance [clock_arrival_ps [sta::get_pin_error pin [$balance_input getName]]]
+    set after_balance [clock_arrival_ps [sta::get_pin_error pin [$driver_input getName]]]
+    if {$before_balance eq "" || $after_balance eq ""} {
+      continue
+    }
+    set delay [expr {$after_balance - $before_balance}]
+    if {$early - $delay < -$::env(ECO_TRIM_EARLY)} {
+      continue
+    }
+    set upstream [$balance_input getNet]
+    $driver_input disconnect
+    $driver_input connect $upstream
+    utl::info FLW 1018 [format "eco_place_route: clock leaf %s, %.1f to %.1f ps from the mean, loses %s (%.1f ps)" \
+      $name $early $late [$balance getName] $delay]
+    odb::dbInst_destroy $balance
+    odb::dbNet_destroy $balance_net
+    lappend ::eco_split_nets $upstream
+    incr trimmed
+  }
+}
+utl::info FLW 1019 "eco_place_route: $trimmed clock leaves trimmed"
 
 # Returns the number of driver copies made for the leaf net db_net.
 proc split_clock_leaf {db_net name} {
@@ -254,6 +362,18 @@ proc split_clock_leaf {db_net name} {
   }
   if {$copies > 0} {
     lappend ::eco_split_nets $db_net
+    # A balance buffer that now feeds the copies too is made stronger, so
+    # that the leaf keeps its arrival. P17's first round with the copies on
+    # BUFx2 balance buffers put 103 port registers more than 50 ps after the
+    # mean at SS, against 10 before.
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [$iterm getInst]
+        if {[[$upstream getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+          $upstream swapMaster [[ord::get_db] findMaster $::env(ECO_BALANCE_BUFFER)]
+        }
+      }
+    }
   }
   return $copies
 }
