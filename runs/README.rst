@@ -552,10 +552,40 @@ run.
      -
    * - P17
      - gunma_vep
-     - detailed route, 1 h 11 min on 8 threads; ECO stopped (GRT-0703)
-     - -117.6
+     - detailed route, 1 h 11 min on 8 threads, sign-off timing (the ECO's reading of -117.6 ps counted from a wrong reference register)
+     - -17.6
      -
-     - -63.6
+     - -58.7
+     - 0
+     - 0 (router)
+     -
+     -
+   * - P17
+     - gunma_vep
+     - ECO first round, leaves cut at the median, sign-off timing (second round stopped)
+     - +11.6
+     - 0
+     - -42.4
+     - 0
+     - 0 (router)
+     -
+     -
+   * - P17
+     - gunma_vep
+     - ECO first round, leaves split by position, full sign-off run (second round lost)
+     - +3.6
+     - 0
+     - -12.9
+     - 0
+     - 0 (router)
+     -
+     -
+   * - P19
+     - gunma_vep
+     - ECO first round on P17's routing, stream leaves trimmed, sign-off timing
+     - +7.9
+     - 0
+     - -51.0
      - 0
      - 0 (router)
      -
@@ -601,3 +631,5 @@ tiles and 21 SRAMs.
   sign-off that found the scan regrouping's functional fault.
 - ``p17_top_sram_stacks.rst``: runs P17 and P18, SRAM stacks of two rows of
   cuts for the gcell row on the input SRAMs' top edge.
+- ``p19_top_clock_trim.rst``: run P19, P17's routing through the ECO with
+  the stream leaves' balance buffers trimmed.

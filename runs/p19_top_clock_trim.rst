@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. p19_top_clock_trim.rst : run P19, ECO clock trim on P17's routing
+.. ===========================================================================
+
+==================================================
+Run P19: the ECO with clock leaves trimmed on P17
+==================================================
+
+1 Cause
+=======
+
+P17's ECO (``p17_top_sram_stacks.rst``, sections 8 and 9) met setup and
+brought the clock slew from 200.2 ps to 71.9 ps at TT by splitting long
+clock leaves by position, but left 103 of 1,794 port registers more than
+50 ps after the mean arrival at SS (10 before the ECO). The ``stream_out``
+leaves stand along the west edge. The clock tree stage delays early leaves
+with BUFx2 balance buffers toward the mean on placement estimates; after
+routing, the longest of them already lay 25 to 90 ps after the mean, and
+the split's driver copies, each an extra load on a BUFx2, added 10 to
+30 ps.
+
+2 Change
+========
+
+P19 runs the same chain from P17's routed database (same placement,
+routing and clock alignment), commit fcb5c3b, 8 threads. Its first round
+(``flow/gunma_vep/eco_place_route.tcl``) adds two steps to the clock
+edits:
+
+- Trim: each leaf with ``stream_in`` or ``stream_out`` registers
+  (``ECO_TRIM_REGISTERS``) whose latest register lies more than 25 ps after
+  the mean at SS (``ECO_TRIM_LATE``) loses the balance buffer in front of its
+  driver, unless its earliest register would then lie more than 40 ps
+  before the mean (``ECO_TRIM_EARLY``). Other leaves keep their balance: a
+  ``collect`` leaf made earlier loses hold on the tile outputs. On P17's
+  clock-aligned database, 7 leaves lost a buffer of 21.9 to 26.4 ps, among
+  them the leaf of ``output_data[170]`` (54.4 to 91.3 ps after the mean).
+- A BUFx2 balance buffer that a split loads with driver copies becomes a
+  BUFx4f (``ECO_BALANCE_BUFFER``).
+
+3 First round
+=============
+
+The trim took 7 leaves (``FLW-1018``), the split made 31 driver copies on 16
+leaves, ``repair_design`` added 176 repeaters, the setup repair 3 buffers
+and 75 flavor swaps, and the hold repair 127 cells for 659 endpoints; 1,960
+nets were routed again, to no violation in 8 passes (6,580, 668, 482, 19,
+5, 5, 3, 0). On its estimates the round ended at setup -11.2 ps and hold
++10.0 ps.
+
+The checks on its result (``signoff run --only slack,clocks,electrical``,
+3 cores), against P17's first round with the split alone:
+
+==============================================  ====================  ====================
+Figure                                          P17, first round      P19, first round
+==============================================  ====================  ====================
+Setup at SS                                     +3.6 ps               +7.9 ps
+Hold at FF                                      -12.9 ps (28)         -51.0 ps (69)
+Hold at SS                                      -6.0 ps (8)           -31.5 ps (4)
+Port registers over 50 ps from the mean, SS     103, worst 96.3 ps    2, worst 56.2 ps
+Port registers over 50 ps from the mean, FF     13                    2, worst 53.1 ps
+Clock slew at TT                                71.9 ps (2 pins)      84.8 ps (5 pins)
+Pins over the slew limit, SS                    5, worst 348.5 ps     1, 339.5 ps
+==============================================  ====================  ====================
+
+The trim brought the port registers back within 50 ps but for the two of
+``output_data[169]`` and ``[170]``, at the south end of a leaf (``net11023``)
+of seven registers from y 241 to 341 um whose driver, a repeater that the
+clock tree stage's ``repair_clock_nets`` put at the north end, stands at
+y 341 um. The split gave the five southern registers a copy of that driver,
+but only 20 um towards them (``ECO_CLOCK_REACH``), so the copy still runs
+80 um to ``output_data[170]``: 84.8 ps of slew at TT and 56.2 ps after the
+mean at SS. The hold misses of the round lie on scan hops in ``collect``
+(``odd_late[87]`` into ``even_late[44]``, -51.0 ps at FF), which the trim
+does not touch; the second round repairs hold on the extracted wires.
+The pin over the slew limit, ``distribute/_4189_/Y`` (net ``slices[725]``,
+24.9 fF and 2.35 kohm), reads 339.5 ps in every ECO result since P17's
+first round.
+
+The picture (``flow/gunma_vep/clock_image.py`` on the first round's
+database, x 0 to 30 um, y 170 to 350 um) shows the west edge: registers in
+blue, clock drivers in black, the ECO's driver copies in red, the wires
+that the copies drive in orange and the nets that feed them in green.
+
+.. image:: img/gunma_vep_p19_clock_leaves.png
+   :height: 450
+

@@ -35,39 +35,28 @@ The tile's timing views miss the project's own 7 ps agreement with the
 routed netlist (`scripts/model_check.py`): clock-to-output is up to 47.9 ps
 short at SS on outputs with long wires to the pin.
 
-The top is not signed off, and its final figures still come from run P10
-(`runs/p9_p10_top_second_eco.rst`), lost with the old build machine. Its
-last full `signoff run` (on P9, the same placement) passed 24 checks, drc
-and LVS among them. P10 held hold at every mode and corner (+8.4 ps), and
-left open setup -5.7 ps at SS, clock slew of 78.8 ps at TT on 11 pins, and
-a static drop of 2.62% (VDD) and 2.73% (VSS) against 2.5%.
-
-The top has since been rebuilt on T12's views (runs P11 to P15, records in
-`runs/`): a grid with twice the band stacks, the tile links drawn as routed
-wires, the scan chains regrouped by clock leaf, and the tree's stacked
-buffers moved apart. Run P15 (`runs/p15_top_clock_spread.rst`) is the first
-to route clean since P10 (1 h 54 min), and the flow as committed then
-rebuilt it from synthesis bit for bit on 8 threads, its routed database
-included. A full `signoff
-run` on P15 before the ECO passed drc, LVS and routing. After the ECO's
-first round, the netlist checks ran on the top for the first time since P9
-(its nets named as cells were renamed in a new first ECO stage) and found a
-functional fault: gate-level simulation failed, and equivalence traced it
-to the scan chain regrouping of the clock tree stage, which had moved a
-repair buffer that also fed functional logic to another flop. The fault is
-fixed in `flow/gunma_vep/scan_order.tcl`, and P15's netlist stands
-rejected. The same round's hold repair added 1,888 hold cells, its routing
-kept 675 violations around the north end of `input_fifo[5]`, and its second
-round stopped (GRT-0703). Pin alignment passed on P15 before and after the
-ECO (6,612 of 6,612). Run P17 (`runs/p17_top_sram_stacks.rst`) gives the
-SRAM grid's stacks two rows of cuts in place of eight, which opens M6 over
-the SRAMs: with the corrected regrouping, its global route ends with no
-overflow after 10 extra iterations and setup +2.7 ps, and equivalence
-passes on its clock tree database. Its detailed routing converged to no
-violation in 1 h 11 min (P15: 1 h 54 min). On the extracted routing it reads
-setup -117.6 ps at SS, and its ECO stopped at the first move of the setup
-repair with GRT-0703 (a pin that the global router's copy of the routing
-does not reach), as P15's second round had; the cause is open.
+The top is not signed off. Its current state is run P17
+(`runs/p17_top_sram_stacks.rst`): P15's flow with the corrected scan
+regrouping and SRAM grid stacks of two rows of cuts, which routed clean in
+1 h 11 min. Before its ECO, a `signoff run` of the netlist and power checks
+passed gate-level simulation and equivalence (the scan regrouping fault of
+P15 is gone) and read a static drop of 1.84% (VDD) and 1.78% (VSS) against
+2.5%. Its ECO's first round met setup, and a full `signoff run` on that
+result (section 10 of the record) passes 27 checks, among them LVS, routing,
+IR drop, power, gate-level simulation, equivalence and the RTL match; it
+leaves open hold (-12.9 ps at FF on 28 endpoints), clocks (103 port
+registers more than 50 ps from the mean, clock slew 71.9 ps at TT on two
+pins) and five pins over the slew limit. Two faults of the ECO were found
+and fixed on the way: its stages read the SDC before the parasitics, so the
+port budgets counted from a register 151 ps after the mean and the ECO saw
+setup at -115.2 ps where sign-off read -17.6 ps; and its setup repair
+removed buffers under the incremental global route, which stopped with
+GRT-0703. Run P19 (`runs/p19_top_clock_trim.rst`) takes P17's routing
+through the ECO with the stream leaves' balance buffers trimmed: after its
+first round, 2 port registers lie more than 50 ps from the mean (worst
+56.2 ps) and one pin is over the slew limit (339.5 ps against 320 ps).
+The final figures of the top in the table below still come from run P10
+where P17 and P19 have none.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 11 minutes on a clean clone of commit 00f8969.
 
