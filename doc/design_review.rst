@@ -213,11 +213,12 @@ its result. Bench runs are named by the plusargs of the top-level testbench
        tile in its own sustained run, which is the default of ``signoff``
        for a hardened block. The analysis of the tile places its sources
        where the via stacks of the top land.
-     - Run T11, ``signoff run signoff/vep_tile.toml`` (SIGNOFF PASS): the
+     - Run T12, ``signoff run signoff/vep_tile.toml`` (SIGNOFF PASS): the
        tile fed only at the 380 VDD and 378 VSS stacks of run P11's grid,
        at 17.71 mW over the bench's sustained window, drops 0.34% against
-       0.5%. The top's check ``ir`` loads every tile with that power: 2.62%
-       and 2.73% on run P10, whose grid run P11 replaces.
+       0.5%. The top's check ``ir`` loads every tile with that power and
+       each SRAM with its Liberty power: 1.84% (VDD) and 1.80% (VSS)
+       against 2.5% on run P17 after the ECO's first round (pass).
    * - R4
      - high
      - The reset reaches the tiles several cycles after the top. After a

@@ -178,7 +178,8 @@ about 5.5 mW at 1 GHz, which is above the 2.5 mW that the specification
 assumes, and each tile at the power of its own sign-off run (17.71 mW, run
 T12). The drop budget of 3% per rail is split 0.5% inside the tile and 2.5%
 from the bumps to every pin of the top. The tile reads 0.34% (run T12); the
-top's figures are in the README.
+top reads 1.84% on VDD and 1.80% on VSS (run P17 after the ECO's first
+round), worst in the south band between ``input_fifo[6]`` and ``[7]``.
 
 8 Reset
 =======
@@ -215,13 +216,14 @@ gives their causes.
 =============================  ======================================  ==========
 Item                           Best figure                             Run
 =============================  ======================================  ==========
-Setup at SS, top               -5.7 ps (``m_axis_tready``,             P10
-                               ``scan_in[7]``)
-Clock slew at TT, top          78.8 ps on 11 register clock pins,      P10
-                               against 60 ps
-Static drop, top               2.62% VDD, 2.73% VSS, against 2.5%      P10
-Flat timing of the cluster     setup -30.3 ps at SS, hold met          P10
-Tile links off their track     12 of 6,612                             P10
+Hold, top                      -12.9 ps at FF on 28 endpoints (tile    P17
+                               outputs into ``collect``)
+Port registers, top            2 of 1,794 more than 50 ps from the     P19
+                               mean (56.2 ps at SS)
+Clock slew at TT, top          84.8 ps on 5 register clock pins of     P19
+                               one leaf, against 60 ps
+Slew, top                      one pin at 339.5 ps against 320 ps      P19
+Skew through the hierarchy     128.6 ps at SS, against 100 ps          P17
 Timing views against netlist   clock-to-output up to 47.9 ps short     T12
                                at SS (section 3)
 =============================  ======================================  ==========

@@ -282,3 +282,37 @@ below (``signoff run`` in full on it, section 10).
 
 Run P19 (``p19_top_clock_trim.rst``) takes P17's routed database through
 the chain with the balance buffers trimmed and strengthened.
+
+10 Full sign-off run after the ECO's first round
+================================================
+
+``signoff run signoff/gunma_vep.toml`` on the second attempt's first-round
+database (T12's tile views, 6 cores, beside run P19's flow; 1 h 13 min, of
+which drc 68 min on 470 of the 2,346 windows):
+
+==================================  ======  =====================================================
+Check                               Result  Figure
+==================================  ======  =====================================================
+lock, design, size, structure       pass
+bench, coverage, mutants            pass    16 cells per 8 cycles
+gatesim, equiv, rtl, crossings      pass
+placement, macros, grid             pass
+routing                             pass    0 opens, shorts or rule violations in 42,701 nets
+drc                                 pass    258 rules, no judged marker
+lvs                                 pass
+parasitics, corners                 pass
+ir                                  pass    VDD 1.84%, VSS 1.80% against 2.5%
+power                               pass    429.5 mW at TT on ``test=workload``
+sdc, constrained, exceptions        pass
+levels, goals                       pass
+slack                               open    setup +3.6 ps at SS; hold -12.9 ps at FF (28 endpoints), -6.0 ps at SS (8)
+clocks                              open    103 of 1,794 port registers more than 50 ps from the mean at SS (worst 96.3 ps); clock slew 71.9 ps at TT on 2 pins
+electrical                          fail    5 pins over the slew limit at SS (worst 348.5 ps against 320 ps), 1 at FF
+record                              fail    not a ``--record`` run: cell area 4,486 um2 and wire length 598,570 um differ from P10's record
+==================================  ======  =====================================================
+
+Verdict: SIGNOFF FAIL, 26 checks passed. The checks that the top had not
+passed together since P9 (gate-level simulation, equivalence, the RTL
+match, IR drop) all pass here; what remains is hold, the port registers'
+clock and the slew of a few pins, which the ECO's second round and run
+P19 address.

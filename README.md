@@ -30,7 +30,7 @@ at every mode and corner, and DRC, LVS, equivalence, clocks, slew, IR drop,
 gate-level simulation, coverage and mutants among its 27 passed checks. Its
 static drop is taken where the top's via stacks land on its straps, over the
 sustained part of the workload, and reads 0.34% against 0.5%. The project's
-own checks on the tile (floorplan, scan shift, reset) pass on T10's database.
+own checks on the tile (floorplan, scan shift, reset) pass on T12's database.
 The tile's timing views miss the project's own 7 ps agreement with the
 routed netlist (`scripts/model_check.py`): clock-to-output is up to 47.9 ps
 short at SS on outputs with long wires to the pin.
@@ -42,8 +42,9 @@ regrouping and SRAM grid stacks of two rows of cuts, which routed clean in
 passed gate-level simulation and equivalence (the scan regrouping fault of
 P15 is gone) and read a static drop of 1.84% (VDD) and 1.78% (VSS) against
 2.5%. Its ECO's first round met setup, and a full `signoff run` on that
-result (section 10 of the record) passes 27 checks, among them LVS, routing,
-IR drop, power, gate-level simulation, equivalence and the RTL match; it
+result (section 10 of the record) passes 26 checks, among them drc, LVS,
+routing, IR drop, power, gate-level simulation, equivalence and the RTL
+match; it
 leaves open hold (-12.9 ps at FF on 28 endpoints), clocks (103 port
 registers more than 50 ps from the mean, clock slew 71.9 ps at TT on two
 pins) and five pins over the slew limit. Two faults of the ECO were found
@@ -83,16 +84,16 @@ behind them (`runs/`).
 | IR drop, tile | 0.5% | 0.34%, fed at the top's 758 stacks over the sustained window (17.71 mW) | T12 sign-off |
 | DRC, LVS, tile | clean | pass | T12 sign-off |
 | Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps | T12, `scripts/model_check.py` |
-| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T10, P8 |
-| Routed setup and hold, top | 0 | setup -5.7 ps at SS (m_axis_tready into stream_out, scan_in[7] into a tile), hold +8.4 ps; flat timing of the cluster setup -30.3 ps, hold +0.9 ps | P10 sign-off checks, P10 flat timing |
-| Skew through the hierarchy | 100 ps | 98.8 ps at SS | P10 flat timing |
-| Skew on tile-to-tile links | 100 ps | 50.6 ps at SS, 24.7 ps at FF; every link holds by at least 116.6 ps at FF | P10 flat timing |
+| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T12, P17 after the first ECO attempt |
+| Routed setup and hold, top | 0 | setup +3.6 ps at SS, hold -12.9 ps at FF on 28 endpoints (tile outputs into `collect`) after the ECO's first round; P19's first round +7.9 ps and -51.0 ps | P17 sign-off, P19 sign-off timing |
+| Skew through the hierarchy | 100 ps | 128.6 ps at SS, from an SRAM to a register of a leaf that the ECO then cut badly (fixed since); 98.8 ps on P10 | P17 flat timing (first ECO attempt), P10 |
+| Skew on tile-to-tile links | 100 ps | 48.7 ps at SS, 25.0 ps at FF; every link holds by at least 119.4 ps at FF | P17 flat timing (first ECO attempt) |
 | Pin alignment | every link straight on one track | 6,612 of 6,612, before and after the ECO's first round | P15 |
-| IR drop, top | 2.5% | VDD 2.62%, VSS 2.73%, in the south band; 1.94% and 1.78% with run P11's grid on P10's placement | P10 sign-off checks, P11 probe |
-| Port registers, top | within 50 ps of the mean | within 50 ps | P10 sign-off checks |
-| Clock slew, top | 60 ps at TT | 78.8 ps on 11 of 5,136 register clock pins | P10 sign-off checks |
-| Slew and capacitance, top | Liberty and SDC limits | no pin over | P10 sign-off checks |
-| DRC, LVS, top | clean | pass (drc on 470 of 2,346 windows) | P9 sign-off |
+| IR drop, top | 2.5% | VDD 1.84%, VSS 1.80% (worst in the south band between `input_fifo[6]` and `[7]`) | P17 sign-off |
+| Port registers, top | within 50 ps of the mean | 2 of 1,794 over, 56.2 ps at SS (P17 without the trim: 103 over) | P19 sign-off timing, P17 sign-off |
+| Clock slew, top | 60 ps at TT | 84.8 ps on 5 of 5,136 register clock pins, one leaf (P17: 71.9 ps on 2) | P19 sign-off timing, P17 sign-off |
+| Slew and capacitance, top | Liberty and SDC limits | one pin over, 339.5 ps against 320 ps at SS (P17: 5 pins, 348.5 ps) | P19 sign-off timing, P17 sign-off |
+| DRC, LVS, top | clean | pass (drc on 470 of 2,346 windows) | P17 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
 gives 12 for a tile of 35,021 cells. 16 is kept because the specification's
@@ -166,13 +167,18 @@ a test:
   `vep_tile_control.sv` (`clamp_shift`) is one, though it runs on the
   configuration at run time. Its three arms are reached by the committed
   cases, as the model shows, but the coverage figure leaves them out.
-- The top's routing leaves hold misses for the ECO: run P15 had 1,498
-  endpoints under hold at FF after routing (450 from tile outputs into
-  `collect`, 323 from `m_axis_tready`), and the ECO's 1,888 hold cells
-  crowded the routing around the north end of `input_fifo[5]`, where 675
-  router violations stayed (`runs/p15_top_clock_spread.rst`). The ECO now
-  pads its new cells by a site, whose effect on routing is not yet
-  measured; the hold misses themselves are not yet fixed at their cause.
+- The top's routing leaves hold misses for the ECO: run P17 had 487
+  endpoints under hold at FF after routing (worst -58.7 ps, tile outputs
+  into `collect`), and the ECO's first round placed 200 hold cells (run
+  P19: 127; P15's first round: 1,888). The misses themselves are not yet fixed at their
+  cause: the `collect` leaves arrive about 50 ps after the tile pins plus
+  the tile's insertion delay at FF.
+- The ECO cuts a long clock leaf by giving each far side a copy of the
+  driver placed at most 20 um towards it. Where the driver stands at one
+  end of a 100 um leaf (`net11023`, a repeater of the clock tree stage's
+  `repair_clock_nets`), the copy still runs 80 um to the last registers:
+  84.8 ps of clock slew at TT and 56.2 ps after the mean at SS on
+  `stream_out/output_data[170]` (run P19).
 - The sign-off's equivalence check holds the row-0 tiles' `south_scan_in`
   pins, which the stitch drives from the top's last flop of each chain
   where the RTL drives them from the `scan_in` ports. The tiles read them
