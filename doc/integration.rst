@@ -216,13 +216,10 @@ gives their causes.
 =============================  ======================================  ==========
 Item                           Best figure                             Run
 =============================  ======================================  ==========
-Hold, top                      -12.9 ps at FF on 28 endpoints (tile    P17
-                               outputs into ``collect``)
 Port registers, top            2 of 1,794 more than 50 ps from the     P19
-                               mean (56.2 ps at SS)
+                               mean (54.3 ps at SS)
 Clock slew at TT, top          84.8 ps on 5 register clock pins of     P19
                                one leaf, against 60 ps
-Slew, top                      one pin at 339.5 ps against 320 ps      P19
 Skew through the hierarchy     128.6 ps at SS, against 100 ps          P17
 Timing views against netlist   clock-to-output up to 47.9 ps short     T12
                                at SS (section 3)

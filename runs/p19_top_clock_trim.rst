@@ -85,3 +85,31 @@ that the copies drive in orange and the nets that feed them in green.
 .. image:: img/gunma_vep_p19_clock_leaves.png
    :height: 450
 
+4 Second round, flavor swaps and the final database
+===================================================
+
+The second round (no clock edits) began at setup +7.3 ps and hold
+-51.0 ps, placed 135 hold cells for 131 endpoints and routed 299 nets again,
+to no violation in 5 passes (1,514, 252, 209, 0, 0). The flavor swaps then
+changed 41 cells (setup +0.7 to +12.0 ps and hold +7.2 to +8.1 ps on the
+flow's own timing). The chain ran on 8 threads from 01:35 to 03:26 UTC
+(1 h 51 min with its three final-report stages), beside other runs.
+
+The checks on the final database (``--only slack,clocks,electrical``,
+4 cores):
+
+==============================================  ==============================================
+Figure                                          P19 final
+==============================================  ==============================================
+Setup at SS, func                               +12.0 ps (``m_axis_tready`` into ``stream_out/output_data[464]``)
+Hold at FF, func and scan_shift                 +8.1 ps
+Hold at SS and TT                               +15.7 ps, +13.3 ps
+Pins over the slew limit                        none (worst 315.9 ps at FF against 320 ps)
+Port registers over 50 ps from the mean         2 of 1,794: 54.3 ps at SS, 53.0 ps at TT, 51.6 ps at FF
+Clock slew at TT                                84.8 ps on 5 of 5,136 pins (``output_data[170]``)
+==============================================  ==============================================
+
+Setup, hold and the slew limits are met at every mode and corner; the
+pending rows for slack and electrical were removed. Only the clocks of the
+one leaf ``net11023`` (section 3) stay open.
+

@@ -44,8 +44,7 @@ P15 is gone) and read a static drop of 1.84% (VDD) and 1.78% (VSS) against
 2.5%. Its ECO's first round met setup, and a full `signoff run` on that
 result (section 10 of the record) passes 26 checks, among them drc, LVS,
 routing, IR drop, power, gate-level simulation, equivalence and the RTL
-match; it
-leaves open hold (-12.9 ps at FF on 28 endpoints), clocks (103 port
+match; it leaves open hold (-12.9 ps at FF on 28 endpoints), clocks (103 port
 registers more than 50 ps from the mean, clock slew 71.9 ps at TT on two
 pins) and five pins over the slew limit. Two faults of the ECO were found
 and fixed on the way: its stages read the SDC before the parasitics, so the
@@ -53,11 +52,14 @@ port budgets counted from a register 151 ps after the mean and the ECO saw
 setup at -115.2 ps where sign-off read -17.6 ps; and its setup repair
 removed buffers under the incremental global route, which stopped with
 GRT-0703. Run P19 (`runs/p19_top_clock_trim.rst`) takes P17's routing
-through the ECO with the stream leaves' balance buffers trimmed: after its
-first round, 2 port registers lie more than 50 ps from the mean (worst
-56.2 ps) and one pin is over the slew limit (339.5 ps against 320 ps).
-The final figures of the top in the table below still come from run P10
-where P17 and P19 have none.
+through the whole ECO chain with the stream leaves' balance buffers
+trimmed. **On P19's final database, setup (+12.0 ps at SS), hold (+8.1 ps
+at FF) and the slew limits are met in both modes at every corner**; only
+the clock check stays open, on one leaf: two port registers lie 54.3 ps
+from the mean against 50 ps, and five clock pins see 84.8 ps of slew at TT
+against 60 ps. P19's full `signoff run --record` is not yet in this README. The final figures of
+the top in the table below come from P19 and P17 where those runs have
+them, and from P10 otherwise.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 11 minutes on a clean clone of commit 00f8969.
 
@@ -85,14 +87,14 @@ behind them (`runs/`).
 | DRC, LVS, tile | clean | pass | T12 sign-off |
 | Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps | T12, `scripts/model_check.py` |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T12, P17 after the first ECO attempt |
-| Routed setup and hold, top | 0 | setup +3.6 ps at SS, hold -12.9 ps at FF on 28 endpoints (tile outputs into `collect`) after the ECO's first round; P19's first round +7.9 ps and -51.0 ps | P17 sign-off, P19 sign-off timing |
+| Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner | P19 sign-off timing |
 | Skew through the hierarchy | 100 ps | 128.6 ps at SS, from an SRAM to a register of a leaf that the ECO then cut badly (fixed since); 98.8 ps on P10 | P17 flat timing (first ECO attempt), P10 |
 | Skew on tile-to-tile links | 100 ps | 48.7 ps at SS, 25.0 ps at FF; every link holds by at least 119.4 ps at FF | P17 flat timing (first ECO attempt) |
 | Pin alignment | every link straight on one track | 6,612 of 6,612, before and after the ECO's first round | P15 |
 | IR drop, top | 2.5% | VDD 1.84%, VSS 1.80% (worst in the south band between `input_fifo[6]` and `[7]`) | P17 sign-off |
-| Port registers, top | within 50 ps of the mean | 2 of 1,794 over, 56.2 ps at SS (P17 without the trim: 103 over) | P19 sign-off timing, P17 sign-off |
+| Port registers, top | within 50 ps of the mean | 2 of 1,794 over, 54.3 ps at SS (P17 without the trim: 103 over) | P19 sign-off timing, P17 sign-off |
 | Clock slew, top | 60 ps at TT | 84.8 ps on 5 of 5,136 register clock pins, one leaf (P17: 71.9 ps on 2) | P19 sign-off timing, P17 sign-off |
-| Slew and capacitance, top | Liberty and SDC limits | one pin over, 339.5 ps against 320 ps at SS (P17: 5 pins, 348.5 ps) | P19 sign-off timing, P17 sign-off |
+| Slew and capacitance, top | Liberty and SDC limits | no pin over (worst 315.9 ps at FF against 320 ps) | P19 sign-off timing |
 | DRC, LVS, top | clean | pass (drc on 470 of 2,346 windows) | P17 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
