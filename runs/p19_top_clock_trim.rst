@@ -113,3 +113,40 @@ Setup, hold and the slew limits are met at every mode and corner; the
 pending rows for slack and electrical were removed. Only the clocks of the
 one leaf ``net11023`` (section 3) stay open.
 
+5 Cell growth
+=============
+
+``scripts/cell_classes.py`` on P19's final database: each standard cell is
+counted at the first stage database that holds its name, and classed by its
+name and cell.
+
+==============  ===============================  ======
+Stage           Class                            Cells
+==============  ===============================  ======
+synthesis       synthesized cells                17,284
+floorplan       tie cells                         3,252
+placement       slew and length repeaters         2,218
+placement       port buffers                      1,268
+placement       tile input and pair buffers         191
+placement       select tree buffers                 187
+clock tree      hold buffers                      4,662
+clock tree      clock tree                          704
+clock tree      register clock balance              684
+clock tree      slew and length repeaters           284
+clock tree      tile clock tree                      73
+clock tree      setup buffers and clones             48
+clock tree      scan enable delay cells               4
+global route    slew and length repeaters            16
+ECO             hold buffers                        789
+ECO             slew and length repeaters           191
+ECO             clock tree                           31
+ECO             setup buffers and clones              3
+others                                                 3
+all             standard cells                   31,893
+==============  ===============================  ======
+
+Hold cells are the largest added class (5,451, 17% of the cells), most of
+them placed by the clock tree stage's repair before routing. Their causes,
+read on P15 and P17 (tile outputs into ``collect``, ``m_axis_tready`` into
+``stream_out``, scan hops between leaves), are not yet fixed in the tree.
+

@@ -211,13 +211,14 @@ handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
 project's own checks (`scripts/signoff.sh`): floorplan, utilization, keep-out,
 layers and SLVT share, pin alignment, flat timing of the cluster with link and
 hierarchy skew, scan shift and reset simulations, each with a broken input
-that must fail. It takes about seven hours on 15 cores, too long for one
-unattended working session, and has not yet been run from start to end.
-The measured parts, all on 8 threads: the tile's hand-off 72 minutes (run
-T12), the top's flow to its routed database 2 hours 45 minutes (run P15:
-placement 22, clock tree 6, global route 12, detailed route 114, final
-report 7), the top's ECO chain at least an hour (run P15), and the top's
-sign-off 50 minutes with drc (run P15, 12 cores).
+that must fail. It takes about six to seven hours on 15 cores and has not yet been run from
+start to end. The
+measured parts, all on 8 threads: the tile's hand-off 72 minutes (run T12),
+the top's flow to its routed database about 2 hours (run P17: detailed
+route 71 minutes; P15 took 2 hours 45 minutes with 114 minutes of detailed
+route), the top's ECO chain 1 hour 51 minutes (run P19, beside other runs),
+and the top's full sign-off 1 hour 13 minutes with drc on 6 cores (run P17
+after the ECO's first round).
 
 ## Tools
 
