@@ -220,7 +220,7 @@ Port registers, top            2 of 1,794 more than 50 ps from the     P19
                                mean (54.3 ps at SS)
 Clock slew at TT, top          84.8 ps on 5 register clock pins of     P19
                                one leaf, against 60 ps
-Skew through the hierarchy     128.6 ps at SS, against 100 ps          P17
+Skew through the hierarchy     123.9 ps at SS, against 100 ps          P19
 Timing views against netlist   clock-to-output up to 47.9 ps short     T12
                                at SS (section 3)
 =============================  ======================================  ==========

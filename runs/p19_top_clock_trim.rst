@@ -150,3 +150,32 @@ them placed by the clock tree stage's repair before routing. Their causes,
 read on P15 and P17 (tile outputs into ``collect``, ``m_axis_tready`` into
 ``stream_out``, scan hops between leaves), are not yet fixed in the tree.
 
+6 Own checks
+============
+
+The project's own checks of ``scripts/signoff.sh``, each run alone on P19's
+final database with T12's tile:
+
+=================================  ======  ===================================================
+Check                              Result  Figure
+=================================  ======  ===================================================
+floorplan                          pass
+pin alignment                      pass    6,612 of 6,612 links straight; its broken input fails
+scan shift (8 chains)              pass    9,734 to 9,738 cycles a chain
+four-state reset                   pass
+flat timing                        fail    setup -16.2 ps at SS on 175 port paths; hold +0.6 ps at FF
+link skew                          fail    hierarchy 123.9 ps at SS against 100 ps; links 48.7 ps at SS, 25.6 ps at FF, hold at least 119.4 ps
+keep-out in the abstract           pass    the broken abstract fails
+=================================  ======  ===================================================
+
+Flat timing's setup misses are the paths from ``m_axis_tready`` and
+``s_axis_tvalid`` that sign-off reads at +12.0 ps. Flat timing reads the
+same SDC on the flat netlist, where ``at_mean_arrival`` takes in the tiles'
+flops as well, and picks a reference register 28 ps later (808.2 ps against
+780 ps at SS), so every input budget lands 28 ps later. Which mean the
+specification's port budgets count from, the top's registers or every
+register of the cluster, decides which reading stands; sign-off's is the
+top's. The hierarchy skew pairs a ``collect`` register with an output SRAM's
+clock pin; the SRAMs hang on the register tree after it is built, and their
+pins arrive early against the ``collect`` leaves.
+

@@ -86,11 +86,11 @@ behind them (`runs/`).
 | IR drop, tile | 0.5% | 0.34%, fed at the top's 758 stacks over the sustained window (17.71 mW) | T12 sign-off |
 | DRC, LVS, tile | clean | pass | T12 sign-off |
 | Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps | T12, `scripts/model_check.py` |
-| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T12, P17 after the first ECO attempt |
-| Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner | P19 sign-off timing |
-| Skew through the hierarchy | 100 ps | 128.6 ps at SS, from an SRAM to a register of a leaf that the ECO then cut badly (fixed since); 98.8 ps on P10 | P17 flat timing (first ECO attempt), P10 |
-| Skew on tile-to-tile links | 100 ps | 48.7 ps at SS, 25.0 ps at FF; every link holds by at least 119.4 ps at FF | P17 flat timing (first ECO attempt) |
-| Pin alignment | every link straight on one track | 6,612 of 6,612, before and after the ECO's first round | P15 |
+| Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T12, P19 |
+| Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner; flat timing of the cluster setup -16.2 ps on port paths (budgets counted from a mean that takes in the tile flops, 28 ps later), hold +0.6 ps | P19 sign-off timing, P19 flat timing |
+| Skew through the hierarchy | 100 ps | 123.9 ps at SS, from a `collect` register to the clock pin of `output_fifo[7].sram` | P19 flat timing |
+| Skew on tile-to-tile links | 100 ps | 48.7 ps at SS, 25.6 ps at FF; every link holds by at least 119.4 ps at FF | P19 flat timing |
+| Pin alignment | every link straight on one track | 6,612 of 6,612 | P19 |
 | IR drop, top | 2.5% | VDD 1.84%, VSS 1.80% (worst in the south band between `input_fifo[6]` and `[7]`) | P17 sign-off |
 | Port registers, top | within 50 ps of the mean | 2 of 1,794 over, 54.3 ps at SS (P17 without the trim: 103 over) | P19 sign-off timing, P17 sign-off |
 | Clock slew, top | 60 ps at TT | 84.8 ps on 5 of 5,136 register clock pins, one leaf (P17: 71.9 ps on 2) | P19 sign-off timing, P17 sign-off |
