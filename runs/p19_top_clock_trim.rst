@@ -176,6 +176,5 @@ flops as well, and picks a reference register 28 ps later (808.2 ps against
 specification's port budgets count from, the top's registers or every
 register of the cluster, decides which reading stands; sign-off's is the
 top's. The hierarchy skew pairs a ``collect`` register with an output SRAM's
-clock pin; the SRAMs hang on the register tree after it is built, and their
-pins arrive early against the ``collect`` leaves.
+clock pin; its cause is not yet read.
 
