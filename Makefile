@@ -87,7 +87,7 @@ FINAL_FILES  = 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.odb
 
 # Run names of the databases that the views come from, for the manifests
 TILE_RUN ?= T12
-TOP_RUN  ?= P12
+TOP_RUN  ?= P19
 
 .PHONY: handoff tile-handoff top-handoff top-views tile-signoff signoff
 

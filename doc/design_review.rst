@@ -217,8 +217,8 @@ its result. Bench runs are named by the plusargs of the top-level testbench
        tile fed only at the 380 VDD and 378 VSS stacks of run P11's grid,
        at 17.71 mW over the bench's sustained window, drops 0.34% against
        0.5%. The top's check ``ir`` loads every tile with that power and
-       each SRAM with its Liberty power: 1.84% (VDD) and 1.80% (VSS)
-       against 2.5% on run P17 after the ECO's first round (pass).
+       each SRAM with its Liberty power: 1.84% (VDD) and 1.77% (VSS)
+       against 2.5% on run P19 (pass).
    * - R4
      - high
      - The reset reaches the tiles several cycles after the top. After a

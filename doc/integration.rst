@@ -178,8 +178,8 @@ about 5.5 mW at 1 GHz, which is above the 2.5 mW that the specification
 assumes, and each tile at the power of its own sign-off run (17.71 mW, run
 T12). The drop budget of 3% per rail is split 0.5% inside the tile and 2.5%
 from the bumps to every pin of the top. The tile reads 0.34% (run T12); the
-top reads 1.84% on VDD and 1.80% on VSS (run P17 after the ECO's first
-round), worst in the south band between ``input_fifo[6]`` and ``[7]``.
+top reads 1.84% on VDD and 1.77% on VSS (run P19), worst in the south band
+between ``input_fifo[6]`` and ``[7]``.
 
 8 Reset
 =======
@@ -209,7 +209,8 @@ top; the SRAMs are not on them.
 10 Known limitations
 ====================
 
-The macro is not signed off. The open items at delivery are listed below,
+The macro is not signed off: the top's sign-off (run P19) ends SIGNOFF OPEN
+on its clock check. The open items at delivery are listed below,
 each with its best figure and the run that gave it, and ``signoff/pending``
 gives their causes.
 
@@ -221,8 +222,9 @@ Port registers, top            2 of 1,794 more than 50 ps from the     P19
 Clock slew at TT, top          84.8 ps on 5 register clock pins of     P19
                                one leaf, against 60 ps
 Skew through the hierarchy     123.9 ps at SS, against 100 ps          P19
-Timing views against netlist   clock-to-output up to 47.9 ps short     T12
-                               at SS (section 3)
+Timing views against netlist   clock-to-output up to 47.9 ps short     T12, P19
+                               at SS (section 3); the top's minimum
+                               clock tree path 288.8 ps short
 =============================  ======================================  ==========
 
 Figures that rest on the SRAM's typical-only view are estimates. The tile's

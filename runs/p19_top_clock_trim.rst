@@ -178,3 +178,69 @@ register of the cluster, decides which reading stands; sign-off's is the
 top's. The hierarchy skew pairs a ``collect`` register with an output SRAM's
 clock pin; its cause is not yet read.
 
+Timing views of the top (``make top-views`` on P19, one corner a session)
+against the routed netlist and its SPEF (``scripts/model_check.py``, 7 ps
+on every arc, 12,336 arcs a corner):
+
+=========  ===========  ===========  ===============  ===============  ==================
+View       Setup        Hold         Clock-out max    Clock-out min    Clock tree min
+=========  ===========  ===========  ===============  ===============  ==================
+slow (SS)  within 6.0   within 6.0   -24.2 ps         +38.8 ps         -288.8 ps
+typ (TT)   within 6.2   within 6.2                                     -215.5 ps
+fast (FF)  within 5.7   within 5.7                                     -176.6 ps
+=========  ===========  ===========  ===============  ===============  ==================
+
+The model check fails on every view. Setup and hold agree within 6.2 ps.
+The clock-to-output arcs miss as the tile's do (one table per arc, written
+for the maximum, and no wire delay to the pin): the maximum up to 24.2 ps
+short, the minimum up to 38.8 ps long at SS. The minimum clock tree path of
+the view (415.7 ps at SS for a falling edge) is 288.8 ps shorter than the
+netlist's latency to the top's registers (704.5 ps); the view's figure
+stands near the tile clock pins' arrival, which the check does not count as
+registers. The clock tree figures of the views are therefore not to be
+used as the registers' insertion delay; the integration notes give that
+delay from the tree.
+
+7 Sign-off
+==========
+
+``signoff run signoff/gunma_vep.toml --record`` on P19's final database,
+T12's tile views, 9 cores beside the own checks, 54 minutes (drc 50 minutes
+on 470 of the 2,346 windows):
+
+**SIGNOFF OPEN gunma_vep: 28 checks passed; open: clocks.**
+
+==================================  ======  =====================================================
+Check                               Result  Figure
+==================================  ======  =====================================================
+lock, design, size, structure       pass
+bench, coverage, mutants            pass    16 cells per 8 cycles
+gatesim, equiv, rtl, crossings      pass
+placement, macros, grid             pass
+routing                             pass    0 opens, shorts or rule violations in 42,846 nets
+drc                                 pass    258 rules, no judged marker
+lvs                                 pass
+parasitics, corners                 pass
+slack                               pass    setup +12.0 ps at SS, hold +8.1 ps at FF, both modes
+electrical                          pass    worst slew 315.9 ps at FF against 320 ps
+ir                                  pass    VDD 1.84%, VSS 1.77% against 2.5%
+power                               pass    429.5 mW at TT on ``test=workload``
+sdc, constrained, exceptions        pass
+levels, goals                       pass
+clocks                              open    2 of 1,794 port registers 54.3 ps from the mean at SS (51.6 ps at FF), clock slew 84.8 ps at TT on 5 pins, all on leaf ``net11023``
+record                              n/a     figures written to ``runs/signoff.csv``
+==================================  ======  =====================================================
+
+The run's figures: cell area 4,503.3 um2 of standard cells, wire length
+600,470 um, 19,888 synthesized cells.
+
+8 What follows
+==============
+
+- ``net11023``: give the far registers a copy of the driver at their own
+  centre where the feeding buffer is strong enough (after the trim, the
+  copy's input is no longer a BUFx2), or keep the clock tree stage's
+  ``repair_clock_nets`` from standing a leaf's repeater at one end of it.
+- The hold cells (5,451) at their causes in the clock tree stage.
+- The ECO chain takes 1 h 51 min with three final-report stages; two of
+  them only feed the next round's parasitics.

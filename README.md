@@ -10,15 +10,16 @@ hardened tile (`vep_tile`, one strip column each) sit in a 4x4 serpentine
 array under a control top (`gunma_vep`) with 21 row-staging SRAMs and two
 1,024-bit AXI4-Stream ports. The cluster computes 16 cells per 8 cycles.
 
-![Top after routing](runs/img/gunma_vep_p8.png)
+![Top after routing](runs/img/gunma_vep_p19.png)
 
-*The routed top (run P8 in `runs/`), 451.0 x 507.6 um: 16 tiles
-(blue), 21 SRAMs (orange), the north-east keep-out (green) and the top's cells
-(grey) in the bands and channel crossings.*
+*The routed top (run P19 in `runs/`), 451.0 x 507.6 um: 16 tiles
+(blue), 21 SRAMs (orange), the north-east keep-out (green) and the top's
+cells and fill (grey) in the bands and channel crossings.*
 
 ## Status
 
-The design is **not signed off**. The RTL and testbench are frozen at commit
+The design is **not signed off**: the tile passes, and the top ends
+SIGNOFF OPEN on one open check (run P19). The RTL and testbench are frozen at commit
 b113f9e, with the outline of specification section 9.3: tile die 100.656 x
 99.36 um, top die 451.008 x 507.6 um.
 
@@ -53,13 +54,17 @@ setup at -115.2 ps where sign-off read -17.6 ps; and its setup repair
 removed buffers under the incremental global route, which stopped with
 GRT-0703. Run P19 (`runs/p19_top_clock_trim.rst`) takes P17's routing
 through the whole ECO chain with the stream leaves' balance buffers
-trimmed. **On P19's final database, setup (+12.0 ps at SS), hold (+8.1 ps
-at FF) and the slew limits are met in both modes at every corner**; only
-the clock check stays open, on one leaf: two port registers lie 54.3 ps
-from the mean against 50 ps, and five clock pins see 84.8 ps of slew at TT
-against 60 ps. P19's full `signoff run --record` is not yet in this README. The final figures of
-the top in the table below come from P19 and P17 where those runs have
-them, and from P10 otherwise.
+trimmed. **Its full `signoff run --record` ends SIGNOFF OPEN with 28 checks
+passed**: setup (+12.0 ps at SS), hold (+8.1 ps at FF) and the slew limits
+are met in both modes at every corner, and drc, LVS, routing, IR drop
+(1.84% and 1.77%), power, gate-level simulation, equivalence and the RTL
+match pass. Only `clocks` stays open, on one clock leaf: two port registers
+lie 54.3 ps from the mean against 50 ps, and five clock pins see 84.8 ps of
+slew at TT against 60 ps. The project's own checks on P19 pass but for
+flat timing (setup -16.2 ps on port paths, whose budgets it counts from a
+later mean, and 123.9 ps of skew through the hierarchy) and the timing
+views' agreement with the netlist. The top's figures in the table below
+come from P19 unless another run is named.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
 empty HOME passed every lane in 11 minutes on a clean clone of commit 00f8969.
 
@@ -74,7 +79,7 @@ behind them (`runs/`).
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, tile 29/30 and 19/20 | M1, `signoff --only mutants` |
 | Tile size | about 35,000 cells, the size measured at the first synthesis and taken as the plan | 35,021 at synthesis, 38,377 routed | T10, T12 |
-| Top size | about 18,000 cells of its own (cluster about 579,000) | 18,121 at synthesis, 33,716 routed | P3, P10 |
+| Top size | about 18,000 cells of its own (cluster about 579,000) | 18,121 at synthesis (19,888 by sign-off's count), 31,893 routed | P3, P19 |
 | Tile utilization | 57% | 57.1% routed | T10 |
 | Outline | fixed at RTL freeze | tile 100.656 x 99.36 um, top 451.008 x 507.6 um | T4, P3 |
 | Placed WNS at SS | within 5% of 1 ns | tile -7.5 ps, top +227.8 ps | T4, P3 |
@@ -85,17 +90,17 @@ behind them (`runs/`).
 | SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P8 |
 | IR drop, tile | 0.5% | 0.34%, fed at the top's 758 stacks over the sustained window (17.71 mW) | T12 sign-off |
 | DRC, LVS, tile | clean | pass | T12 sign-off |
-| Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps | T12, `scripts/model_check.py` |
+| Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps; top: setup and hold within 6.2 ps, clock-to-output -24.2 and +38.8 ps, minimum clock tree path 288.8 ps short | T12, P19, `scripts/model_check.py` |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T12, P19 |
-| Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner; flat timing of the cluster setup -16.2 ps on port paths (budgets counted from a mean that takes in the tile flops, 28 ps later), hold +0.6 ps | P19 sign-off timing, P19 flat timing |
+| Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner; flat timing of the cluster setup -16.2 ps on port paths (budgets counted from a mean that takes in the tile flops, 28 ps later), hold +0.6 ps | P19 sign-off, P19 flat timing |
 | Skew through the hierarchy | 100 ps | 123.9 ps at SS, from a `collect` register to the clock pin of `output_fifo[7].sram` | P19 flat timing |
 | Skew on tile-to-tile links | 100 ps | 48.7 ps at SS, 25.6 ps at FF; every link holds by at least 119.4 ps at FF | P19 flat timing |
 | Pin alignment | every link straight on one track | 6,612 of 6,612 | P19 |
-| IR drop, top | 2.5% | VDD 1.84%, VSS 1.80% (worst in the south band between `input_fifo[6]` and `[7]`) | P17 sign-off |
-| Port registers, top | within 50 ps of the mean | 2 of 1,794 over, 54.3 ps at SS (P17 without the trim: 103 over) | P19 sign-off timing, P17 sign-off |
-| Clock slew, top | 60 ps at TT | 84.8 ps on 5 of 5,136 register clock pins, one leaf (P17: 71.9 ps on 2) | P19 sign-off timing, P17 sign-off |
-| Slew and capacitance, top | Liberty and SDC limits | no pin over (worst 315.9 ps at FF against 320 ps) | P19 sign-off timing |
-| DRC, LVS, top | clean | pass (drc on 470 of 2,346 windows) | P17 sign-off |
+| IR drop, top | 2.5% | VDD 1.84%, VSS 1.77% (worst in the south band between `input_fifo[6]` and `[7]`) | P19 sign-off |
+| Port registers, top | within 50 ps of the mean | 2 of 1,794 over, 54.3 ps at SS (P17 without the trim: 103 over) | P19 sign-off, P17 sign-off |
+| Clock slew, top | 60 ps at TT | 84.8 ps on 5 of 5,136 register clock pins, one leaf | P19 sign-off |
+| Slew and capacitance, top | Liberty and SDC limits | no pin over (worst 315.9 ps at FF against 320 ps) | P19 sign-off |
+| DRC, LVS, top | clean | pass (drc on 470 of 2,346 windows) | P19 sign-off |
 
 `TILE_COUNT` is 16. The plan's rule (the count nearer 370,000 cells in all)
 gives 12 for a tile of 35,021 cells. 16 is kept because the specification's
