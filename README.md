@@ -66,7 +66,7 @@ later mean, and 123.9 ps of skew through the hierarchy) and the timing
 views' agreement with the netlist. The top's figures in the table below
 come from P19 unless another run is named.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
-empty HOME passed every lane in 11 minutes on a clean clone of commit 00f8969.
+empty HOME passed every lane in 11 minutes on a clean clone of commit 50630b1.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -209,7 +209,7 @@ four-state reset simulations of the stitched tile, each of which must also
 fail on a broken copy; the 12-tile bench (`scripts/bench12.sh`), which
 must also fail on a flipped expected bit; and the result-slice valid check
 (`scripts/slice_valid_check.sh`), which must also fail on broken tiles. A run of `.ci/run` with an empty HOME on a clean clone
-of commit 00f8969 passed every lane in 11 minutes.
+of commit 50630b1 passed every lane in 11 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
