@@ -201,7 +201,7 @@ its result. Bench runs are named by the plusargs of the top-level testbench
        inside B.
      - Behind an unfinished strip, the next strip starts only with min(p,
        rows) of its rows in the FIFO, and the unfinished strip is drained
-       otherwise. The first start waits for a backlog of 10 rows, and no
+       otherwise. The first start waits for min(10, rows) rows, and no
        drain row is granted inside a strip (section 5.3, rules 3 to 5).
      - ``test=pause`` and ``test=workload`` (passes).
    * - R3

@@ -286,6 +286,12 @@ so with both stream ports ready the cluster computes ``TILE_COUNT`` cells per
 8 cycles. At 16 tiles a row is 8 beats, and both ports then transfer a beat
 in every cycle. Each FIFO holds 16 rows.
 
+The figure holds for strips without packets between them. A packet takes one
+input cycle and waits while its set is in use (section 4.1), so strips that
+each carry a packet lose slots unless the strip two back has been written to
+the output FIFO when the packet arrives. At 16 tiles the input has no spare
+cycle, so even then about one slot is lost per eight packets.
+
 ``vep_sequencer`` decides each slot during the slot before it (section 5.3 of
 the block specification). A slot is granted when its lead row is available,
 the output FIFO has room for all strip rows in flight including this one, and
@@ -306,7 +312,12 @@ the array (P = 9 in section 5.3 of the block specification). Note that inside
 a strip a slot is granted only with a further row of that strip. A source must
 therefore send the rest of a strip without waiting for its output, and must
 send min(10, R) rows before it can expect the first result of a strip that
-follows no unfinished strip.
+follows no unfinished strip. With the strip's set delivered and nothing ahead
+of the strip in the array or the output FIFO, its first result beat is valid
+87 to 94 cycles after the cycle in which the last beat of its min(10, R)-th
+row is accepted, depending on the slot phase. The first grant waits longer
+while the set is still being delivered (rule 3 in section 5.3 of the block
+specification).
 
 5.2 Requests on one resource
 ----------------------------
@@ -322,9 +333,9 @@ The last column names the section of the block specification that fixes it.
      - Outcome
      - Specification
    * - Input FIFO full
-     - A data beat is not accepted (``s_axis_tready`` low) while no row slot
-       is free. A row slot is freed when the last of its lagged group reads
-       has been made. No beat is lost.
+     - No beat of either kind is accepted (``s_axis_tready`` low) while no
+       row slot is free. A row slot is freed when the last of its lagged
+       group reads has been made. No beat is lost.
      - 5.2
    * - Input FIFO empty inside a strip
      - The slot is held and the rows in flight stay frozen until the next row
@@ -359,15 +370,29 @@ The last column names the section of the block specification that fixes it.
        no further input, because the rows that push the older strip out are
        already in the input FIFO or drain rows are granted.
      - 3.2, 5.3
+   * - Configuration beat while the set that it would write is in use or
+       the chain is busy
+     - ``s_axis_tready`` is low for at least one cycle after the beat is
+       accepted, also when the beat is dropped as part of a long packet,
+       because the ready register is loaded before the beat is decoded. The
+       chain is busy while the 12 words of the previous packet and their
+       four delivery cycles go out.
+     - 3.2
    * - Two packets with no strip between them
      - The second replaces the first.
      - 3.2
    * - Back-to-back strips
      - The first beat of strip B may follow the ``s_axis_tlast`` of strip A
-       in the next cycle. With both ports ready every slot is granted across
-       the boundary. Strip tags in the z-window keep the two strips apart,
-       each row uses the set of its strip, and the output gives A then B,
-       each ending with ``m_axis_tlast``.
+       in the next cycle. With both ports ready, every slot across the
+       boundary is granted to a strip row once 9 complete rows, or all rows
+       of B, wait in the input FIFO after A's last row has entered the array.
+       After a strip of R < 9 rows that starts with no unfinished strip
+       ahead, up to 9 - R drain slots can pass at the following boundaries,
+       because the backlog grows by at least one row per drain slot. At 12
+       tiles, where a row arrives every 6 cycles, simulation over every start
+       phase gave at most 5. Strip tags in the z-window keep the two strips
+       apart, each row uses the set of its strip, and the output gives A then
+       B, each ending with ``m_axis_tlast``.
      - 4.5, 5.3
    * - Source pauses after the first rows of B until A's ``m_axis_tlast``
      - B cannot start with fewer than min(p, R) rows, so A is drained with
@@ -409,6 +434,12 @@ is one beat, so it cannot be short.
    * - Partial last row (``s_axis_tlast`` inside a row)
      - The row is completed with zero cells and processed as the strip's last
        row. Its output row has the full ``TILE_COUNT``/2 beats.
+   * - Data beat between the beats of a long configuration packet
+     - Decoded normally. The drop of configuration beats goes on up to and
+       including the next configuration beat with ``s_axis_tlast`` high.
+   * - Configuration beat inside a dropped data tail
+     - Decoded normally. The data beats are still dropped up to and including
+       ``s_axis_tlast``.
 
 7 Reset
 =======
@@ -422,7 +453,9 @@ registered reset four cycles after the top's register (section 7 of the block
 specification). The top's control is therefore in reset in cycle t when
 ``rst_n`` was low in any of the cycles t-5 to t-1, and every tile is in reset
 in cycle t when ``rst_n`` was low in cycle t-5. Both leave reset in the same
-cycle, for a reset of any length.
+cycle, for a reset of any length. In the first cycle out of reset every phase
+counter of the top and the tiles is at phase 0, and the first packet after
+reset is written into set 0.
 
 The states for a one-cycle pulse of ``rst_n`` in cycle 0 are given below.
 
@@ -463,11 +496,13 @@ registers are not reset and never reach an output before they are written
      - Not reset. It has no meaning while ``m_axis_tvalid`` is low.
      - Bits 1023:528 are zero in each result beat.
    * - ``m_axis_tlast``
-     - Not fixed (section 9).
-     - Valid with each result beat.
+     - Low.
+     - Valid with each result beat, and low whenever ``m_axis_tvalid`` is
+       low.
    * - ``scan_out``
-     - Scan chain outputs.
-     - Scan chain outputs, with no function in mode ``func``.
+     - Low in the RTL, because the tiles drive their scan outputs low. Scan
+       chain outputs in the netlist.
+     - As in reset, with no function in mode ``func``.
 
 7.3 Reset cases
 ---------------
@@ -548,6 +583,8 @@ south_scan_out  out  2      south-running scan chains
 ==============  ===  =====  ===============================
 
 The scan outputs are driven low in the RTL, and the flow stitches the chains.
+``north_scan_en`` follows ``south_scan_en`` without a register, and
+``north_position`` follows ``south_position`` through one register.
 
 8.2 Position and edges
 ----------------------
@@ -582,13 +619,15 @@ control        6        row_first  that row is its strip's first row
 control        7        row_last   that row is its strip's last row
 configuration  23       valid      the word is to be written
 configuration  22       set        set written
-configuration  21:18    addr       word index, 0 to 11
+configuration  21:18    addr       word index 0 to 11 (12 to 15 ignored)
 configuration  17:0     data       word content (section 4.2)
-input slice    183      valid      the slice carries a half record
-input slice    182      half       which half of the record
+input slice    183      valid      high for every half of every granted
+                                   slot, drain slots included
+input slice    182      half       0 for record bits 179:0, 1 for 359:180
 input slice    181:180  row        destination tile row
 input slice    179:0    data       half record
-result slice   132      valid      the slice carries a result half
+result slice   132      valid      set for a strip row, clear for a drain
+                                   row
 result slice   131:0    data       half h of a result record
 =============  =======  =========  =======================================
 
@@ -619,7 +658,9 @@ slot n, with the phase counted 0 to 7 from the slot's start.
        samples it in phase 7 of slot n - 1. ``go`` applies to slot n, and
        the row fields describe the lead row of the record read in slot n.
    * - configuration
-     - Words with ``valid`` high, for any set that is not in use.
+     - Words with ``valid`` high, for any set that is not in use. The 12
+       words of a set arrive in ascending order of ``addr`` on consecutive
+       cycles, and bits 17:4 of word 11 are zero.
      - Word ``addr`` of set ``set`` is written. The last word of a set
        reaches the tile at least four cycles before the first control word
        that grants a slot of that set.
@@ -647,7 +688,8 @@ specification).
      - k for the k-th word, from 0
    * - Halves of the record reach tile row j, j cycles after the top's slice
        register. The tile captures the halves whose ``row`` field names its
-       row, and forwards the slice north one cycle later.
+       row at the end of the cycle in which they are on ``south_slice``, and
+       forwards the slice north one cycle later.
      - s to s + 1
      - 5 of slot s to 2 of slot s + 1
    * - The record moves into the working registers.
@@ -660,7 +702,8 @@ specification).
      - s + 1
      - 4 to 7
    * - Tile column x loads half h of its own result into ``west_result``
-       at the end of this phase. In other cycles it loads ``east_result``.
+       at the end of this phase, so the half is on the wire in the following
+       cycle. In other cycles it loads ``east_result``.
      - s + 4
      - x + h
    * - ``west_result`` of tile (j, 0) holds cell x, half h of tile row j.
@@ -699,6 +742,10 @@ previous one. A value so reaches the tile two columns away one cycle after
 its neighbour. Values of columns c - 2, c - 1, c + 1 and c + 2 are held for
 the record.
 
+Every edge drives the own value on its own output, and the forward outputs
+follow the rule above whatever the column x. An edge that faces neither
+neighbour column therefore drives both, and the tile across it ignores them.
+
 8.7 Array boundary and reset
 ----------------------------
 
@@ -727,47 +774,6 @@ block specification).
 In reset the tile clears the valid bits of ``north_slice`` and
 ``west_result``, its grant chain and its strip tags (section 7 of the block
 specification). Its halo outputs and the data bits of its slices are datapath
-values, so they are not reset and carry no meaning until written.
-
-9 Points not yet fixed
-======================
-
-The points below are not fixed by the block specification yet. A testbench
-should not check them until they are.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Point
-     - Where it matters
-   * - Phase of the slot counters in the first cycle after reset
-     - The phase figures of sections 8.4 and 8.5 at the tile level.
-   * - Whether a configuration beat is accepted while the input FIFO is full
-     - ``s_axis_tready`` with a full input FIFO.
-   * - Value of ``m_axis_tlast`` in reset and while ``m_axis_tvalid`` is low
-     - Four-state check of the control outputs after reset.
-   * - Value of the top's ``scan_out`` in the RTL
-     - RTL testbench in mode ``func``.
-   * - Set written by the first packet after reset
-     - ``row_set`` on the control chain.
-   * - Order and spacing of the 12 chain words, bits 17:4 of word 11, and
-       words with ``addr`` 12 to 15
-     - Tile testbench driving ``south_config``.
-   * - Reset value of the control word and of the configuration word's
-       ``valid`` bit
-     - ``north_control`` and ``north_config`` in reset.
-   * - Meaning of the slice ``valid`` bits for drain rows, and the record
-       bits of input half 0 and half 1
-     - Tile testbench driving ``south_slice`` and reading ``west_result``.
-   * - Whether "inserts in phase" and "captures in phase" name the cycle in
-       which the value is on the wire or the clock edge that loads it
-     - Cycle-exact check of ``west_result``.
-   * - Whether ``north_scan_en`` and ``north_position`` pass through a
-       register
-     - Scan shift through a column and the first cycles after power-up.
-   * - Halo outputs on edges that face neither neighbour column
-     - Tile testbench reading ``EDGE_own_out`` and ``EDGE_fwd_out``.
-   * - Data beats between the beats of a long configuration packet, and
-       configuration beats inside a dropped data tail
-     - Malformed runs that mix the two kinds of beat.
+values, so they are not reset and carry no meaning until written. The control
+word resets to zero and the configuration word's ``valid`` bit resets low, in
+the top's chain registers and in ``north_control`` and ``north_config``.

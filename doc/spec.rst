@@ -326,9 +326,13 @@ beats of a strip. It then applies to the strip after the one in progress. A
 packet that must wait is accepted and kept in the input register, and
 ``s_axis_tready`` stays low behind it. A packet also waits while the 12 chain
 words of the previous packet and their 4 delivery cycles are still going out,
-and no beat of either kind is accepted while the input FIFO is full. A
-configuration beat inside a dropped data tail, and a data beat between the
-beats of an over-long packet, are decoded normally.
+and no beat of either kind is accepted while the input FIFO is full. After a
+configuration beat accepted while the set that a packet would write is in use
+or the chain words are still going out, ``s_axis_tready`` is low for at least
+one cycle, also when the beat is dropped, because the ready register is loaded
+before the beat is decoded. A configuration beat inside a dropped data tail,
+and a data beat between the beats of an over-long packet, are decoded
+normally.
 
 3.3 Malformed input
 -------------------
@@ -612,8 +616,10 @@ The scan outputs are driven low in the RTL, and the flow stitches the chains.
 ``scan_en`` passes through the tile without a register. The position passes
 through one register in each tile, loaded straight from the south input, so
 tile row j holds its position j + 1 cycles after the clock starts, before any
-reset can reach it. An own
-or forward output on an edge that faces neither neighbour column drives zero.
+reset can reach it. Every edge drives its own output with the own value and
+its forward output by the rule of section 4.6, whatever the column x, so an
+edge that faces neither neighbour column drives both, and the tile across it
+ignores them.
 
 5 Top
 =====
@@ -696,10 +702,17 @@ b. A new strip may start when the pipeline holds no unfinished strip and the
 c. Inside a strip no drain row is ever granted. A missing row inside a strip
    holds the slot.
 
-Rule b builds a backlog of 10 rows at the first start, so that strips with
-both stream ports ready follow each other with every slot granted. The FIFO
-holds at most 10 complete waiting rows while five earlier rows wait for their
-lagged reads, so P must stay below 10.
+With both stream ports ready, every slot across a strip boundary is granted
+to a strip row once 9 complete rows, or all rows of the new strip, wait in the
+FIFO after the earlier strip's last row has entered. Rule b can start a strip
+of R < 9 rows that has no unfinished strip ahead with only R rows waiting, so
+up to 9 - R drain slots can pass at the boundaries that follow. The backlog
+grows by at least one row per drain slot until it reaches 9. The next strip
+cannot start with fewer than min(p, R) rows, because a source may pause
+inside it until the earlier strip's ``m_axis_tlast``, and rule c would then
+hold the slot with the earlier strip still in the array. The FIFO holds at
+most 10 complete waiting rows while five earlier rows wait for their lagged
+reads, so P must stay below 10.
 
 5.4 Distribution
 ----------------
