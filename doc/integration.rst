@@ -25,28 +25,29 @@ since the top is built on them. Each folder holds a ``MANIFEST`` with the
 size and SHA-256 checksum of every file, the commit and the run it came
 from. The files are listed below.
 
-=========================  ==========================================================
-File                       Contents
-=========================  ==========================================================
-``6_final.gds``            layout, the tile's layout merged at the top
-``NAME.lef``               abstract with pins and obstructions
-``NAME_slow.lib``          timing model at SS (0.63 V, 100 C)
-``NAME_typ.lib``           timing model at TT
-``NAME_fast.lib``          timing model at FF
-``6_final.v``              netlist of the routed database
-``6_final.spef``           parasitics of the routed database
-``6_final.sdc``            constraints of the flow's final stage
-``NAME_views_CORNER.sdc``  constraints that each timing model was written from
-``6_final.odb``            OpenROAD database
-=========================  ==========================================================
+=========================  ===============================================  =============================================
+File                       Contents                                         Modes and corners
+=========================  ===============================================  =============================================
+``6_final.gds``            layout, the tile's layout merged at the top      all
+``NAME.lef``               abstract with pins and obstructions              all
+``NAME_slow.lib``          timing model                                     ``func`` and ``scan_shift``, SS (0.63 V, 100 C)
+``NAME_typ.lib``           timing model                                     ``func`` and ``scan_shift``, TT
+``NAME_fast.lib``          timing model                                     ``func`` and ``scan_shift``, FF
+``6_final.v``              netlist of the routed database                   all
+``6_final.spef``           parasitics of the routed database                all (one extraction for every corner)
+``6_final.sdc``            constraints of the flow's final stage            ``func``, flow only
+``NAME_views_CORNER.sdc``  constraints that each timing model was written   the model's corner
+                           from
+``6_final.odb``            OpenROAD database                                all
+=========================  ===============================================  =============================================
 
 The constraints of each mode are ``flow/sdc/NAME_func.sdc`` and
 ``flow/sdc/NAME_scan_shift.sdc``. They are the files that sign-off timed,
 and a chip team reads them for the clock, the case analysis of each mode and
 the port budgets. ``NAME_views_CORNER.sdc`` is the ``func`` file without its
-driving cell, from which each timing model was written; it serves to
-reproduce a model. ``6_final.sdc`` is the flow's own copy after routing and
-is not a sign-off file.
+driving cell and without its case analysis, from which each timing model was
+written. It serves to reproduce a model. ``6_final.sdc`` is the flow's own
+copy after routing and is not a sign-off file.
 
 The top's GDS holds the tile's via cells under names that begin with
 ``vep_tile_``. Both levels' routers name their generated vias alike (such as
@@ -60,7 +61,12 @@ other layouts must keep cell names apart in the same way.
 Each timing model is written in a session with only its own corner loaded and
 from constraints without a driving cell on the clock port, because a session
 with several corners gives the fast model the slow clock-to-output delays.
-The models carry no derate and no uncertainty. Timing at the SRAM pins rests
+Scan enable is left free when a model is written, because OpenSTA writes no
+arc for a pin that case analysis holds constant. Every model therefore
+serves both modes. It carries the setup and hold of ``scan_en`` (tile:
+``south_scan_en``) and the tile's arc from ``south_scan_en`` to
+``north_scan_en``, and a chip applies the case analysis of its mode at the
+macro's pins. The models carry no derate and no uncertainty. Timing at the SRAM pins rests
 on the kit's typical-only SRAM view with a 10% derate, so every figure that
 includes an SRAM path is an estimate.
 

@@ -35,8 +35,8 @@ slice_valid() {
     scripts/slice_valid_check.sh
 }
 
-# Tile flow through global placement, its checks, its views, then the top's
-# synthesis against those views and the early checks of both levels
+# Tile flow through global placement, its checks and its views, then the
+# same for the top on those views, and the early checks of both levels
 flow_lane() {
     TILE_WORK="$root/$out/tile_flow" NUM_CORES=6 scripts/ci_tile_flow.sh
     placed="$root/$out/tile_flow/results/asap7/vep_tile/base/3_3_place_gp.odb"
@@ -77,8 +77,25 @@ flow_lane() {
             FUNC_SDC_FILE="$root/flow/sdc/vep_tile_func.sdc" RUN_LOG_NAME_STEM="views_$1"
     done
 
-    make -f flow/gunma_vep/top.mk TOP_BUILD="$root/$out/top_flow" TILE_VIEWS="$views" NUM_CORES=4 top-synth
-    signoff run signoff/gunma_vep.toml --early "$out/top_flow/synth.v" -D tile="$out/tile_views" --out "$out/top_early"
+    # The top through global placement on those views, its checks in both
+    # modes and its floorplan, which must fail on planted faults. Placement
+    # runs without its timing and routability passes, which take about 20
+    # minutes here and move cells only.
+    top=(-f flow/gunma_vep/top.mk TOP_BUILD="$root/$out/top_flow" TILE_VIEWS="$views" NUM_CORES=6
+         GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
+    make "${top[@]}" top-global-place
+    for sdc in flow/sdc/gunma_vep_func.sdc flow/sdc/gunma_vep_scan_shift.sdc; do
+        make "${top[@]}" top-flow-check CHECK_ODB=3_3_place_gp.odb CHECK_SDC="$root/$sdc"
+    done
+    top_placed="$root/$out/top_flow/results/asap7/gunma_vep/base/3_3_place_gp.odb"
+    signoff run signoff/gunma_vep.toml --early "$top_placed" -D tile="$out/tile_views" --out "$out/top_early"
+    openroad -python scripts/check_floorplan.py top "$top_placed" flow/gunma_vep/config.mk
+    PLACED_ODB="$top_placed" BAD_ODB="$root/$out/top_flow/bad_floorplan.odb" \
+        openroad -exit tests/cases/check_floorplan_bad.tcl
+    if openroad -python scripts/check_floorplan.py top "$out/top_flow/bad_floorplan.odb" flow/gunma_vep/config.mk; then
+        echo "check_floorplan passed a top with planted faults"
+        exit 1
+    fi
 }
 
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"

@@ -42,6 +42,15 @@ LOAD_POINTS = 3
 # Ports listed in a report, worst first
 REPORT_PORTS = 60
 
+# Scan enable arcs that every view must carry, as (arc, port, related pin);
+# None stands for the clock port. A view written with the enable held
+# constant has none of them.
+SCAN_ENABLE_ARCS = {
+    "vep_tile": [("setup", "south_scan_en", None), ("hold", "south_scan_en", None),
+                 ("through", "north_scan_en", "south_scan_en")],
+    "gunma_vep": [("setup", "scan_en", None), ("hold", "scan_en", None)],
+}
+
 
 def arguments():
     parser = argparse.ArgumentParser(description="Compares a level's timing views with OpenSTA on its routed netlist")
@@ -485,6 +494,10 @@ def check_view(args, level, view, folder, out):
         problems.append("the view has no clock-to-output table with a load axis")
         loads = [5.0]
     clock_ports = sorted({related for kind, port, related in arcs if kind in ("setup", "hold", "clock_out")})
+    for arc, port, related in SCAN_ENABLE_ARCS[level]:
+        if not any(kind == arc and name == port and (related is None or pin == related) for kind, name, pin in arcs):
+            source = f" from {related}" if related else ""
+            problems.append(f"{port}: the view has no {arc} arc{source} for scan enable")
     heading.append(f"points    input slew {', '.join(f'{slew:g}' for slew in SLEWS_PS)} ps, "
                    f"output load {', '.join(f'{load:g}' for load in loads)} fF")
 

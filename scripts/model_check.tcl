@@ -42,12 +42,13 @@ puts "model_check: $design, [sta::network_leaf_instance_count] cells"
 
 # The port budgets are left out, because every arc of the view is taken
 # from the clock port and OpenSTA can't unset an input delay that has a
-# reference pin. A driving cell is left out as in the views.
+# reference pin. A driving cell and case analysis are left out as in the
+# views, so that scan enable is timed on the netlist in any case.
 set kept {}
 set dropped 0
 set stream [open $::env(CHECK_SDC)]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell)\M} $line]} {
+  if {[regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|set_case_analysis)\M} $line]} {
     incr dropped
   } else {
     lappend kept $line
@@ -58,7 +59,7 @@ set filtered $reports/constraints.sdc
 set stream [open $filtered w]
 puts $stream [join $kept "\n"]
 close $stream
-puts "model_check: $dropped port delay and driver lines left out of $::env(CHECK_SDC)"
+puts "model_check: $dropped port delay, driver and case analysis lines left out of $::env(CHECK_SDC)"
 
 set ::clock_tree_built 1
 read_sdc $filtered

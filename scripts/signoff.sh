@@ -99,6 +99,8 @@ check lef_keepout_broken openroad -python tests/cases/lef_keepout_bad.py "$top/6
 check model_check_tile python3 scripts/model_check.py vep_tile --handoff "$handoff/vep_tile" --out "$out/model_check"
 check model_check_top  python3 scripts/model_check.py gunma_vep --handoff "$handoff/gunma_vep" --tile-views "$handoff/vep_tile" --out "$out/model_check"
 check model_check_broken python3 tests/cases/model_check_bad.py vep_tile slow --handoff "$handoff/vep_tile" --out "$out/model_check/bad"
+check model_check_held_tile tests/cases/model_check_held_enable.sh vep_tile "$handoff/vep_tile" "$out/model_check/held_tile"
+check model_check_held_top tests/cases/model_check_held_enable.sh gunma_vep "$handoff/gunma_vep" "$out/model_check/held_top" "$handoff/vep_tile"
 
 # =============================================================================
 # Scan shift and four-state reset simulations

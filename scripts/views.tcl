@@ -17,10 +17,12 @@ if {[file pathtype $database] ne "absolute"} {
 read_db $database
 
 # The driving cell on the block's inputs would be counted into every arc of
-# the view, so the SDC is read without it.
+# the view, so the SDC is read without it. Case analysis is left out too:
+# OpenSTA writes no arc for a pin held constant, and the views serve every
+# mode, so scan enable keeps its setup, hold and through arcs.
 set sdc_lines {}
 foreach line [split [read [open $::env(FUNC_SDC_FILE)]] "\n"] {
-  if {![string match "*set_driving_cell*" $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
     lappend sdc_lines $line
   }
 }

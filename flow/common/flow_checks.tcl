@@ -67,6 +67,10 @@ foreach inst [$block getInsts] {
 # Supplies
 # =============================================================================
 
+# Global placement buffers the ports after the stage's own connection, and
+# the next stage connects them. The stored rules are applied first, so only
+# a pin that no rule reaches counts.
+global_connect
 set open_supply 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -21,9 +21,9 @@ ORFS = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-eco
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco
 .PHONY: top-report-global-place top-report-place top-report-cts top-report-global-route top-report-final
-.PHONY: top-early top-check top-check-bad top-image top-clean
+.PHONY: top-early top-flow-check top-check top-check-bad top-image top-clean
 
 # Synthesis runs alone first, because its cell list differs from the rest.
 top-synth:
@@ -33,6 +33,9 @@ top-synth:
 
 top-floorplan: top-synth
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" floorplan
+
+top-global-place: top-floorplan
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" 3_3_place_gp
 
 top-place: top-floorplan
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
@@ -111,6 +114,12 @@ top-report-final:
 
 top-early: top-synth
 	cd $(PROJECT) && signoff run signoff/gunma_vep.toml --early $(TOP_BUILD)/synth.v --out build/signoff_early_top
+
+# One mode's checks of one database: CHECK_ODB=3_3_place_gp.odb CHECK_SDC=path
+CHECK_LOG = check_$(basename $(CHECK_ODB))_$(basename $(notdir $(CHECK_SDC)))
+top-flow-check:
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(PROJECT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG)
+	grep -q "^FLOW CHECKS PASS" $(TOP_BUILD)/logs/asap7/gunma_vep/$(FLOW_VARIANT)/$(CHECK_LOG).log
 
 top-check: top-place
 	openroad -python $(PROJECT)/scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk

@@ -25,8 +25,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Test
 # =============================================================================
 
-# Scan shift is timed in its own mode, so the enable is held low here.
+# Scan shift is timed in its own mode, so the enable is held low here. A
+# tile's timing model has no function, so the constant stops at its
+# south_scan_en, and the tile rows above the first take their enable from
+# the feed-through arc to north_scan_en. Every tile's enable is held too.
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins */south_scan_en]
 
 # =============================================================================
 # Drivers and loads
