@@ -5,13 +5,22 @@
 
 # Runs on the final databases that make handoff leaves in build/. Every
 # check runs even after a failure, and the script fails if any of them did.
+# --record writes the top's sign-off figures to runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 tile=build/flow_tile/results/asap7/vep_tile/base
 top=build/flow_top/results/asap7/gunma_vep/base
-handoff=${1:-build/handoff}
-tile_done=${2:-}
+handoff=build/handoff
+tile_done=
+record=()
+for argument in "$@"; do
+    case $argument in
+        --tile-done) tile_done=--tile-done ;;
+        --record)    record=(--record) ;;
+        *)           handoff=$argument ;;
+    esac
+done
 out=build/signoff_checks
 rm -rf "$out"
 mkdir -p "$out"
@@ -52,7 +61,7 @@ if [ "$tile_done" = --tile-done ]; then
 else
     check signoff_tile signoff run signoff/vep_tile.toml --out build/signoff/vep_tile -j 8
 fi
-check signoff_top signoff run signoff/gunma_vep.toml --out build/signoff/gunma_vep -j 14 -D tile="$handoff/vep_tile"
+check signoff_top signoff run signoff/gunma_vep.toml --out build/signoff/gunma_vep -j 14 -D tile="$handoff/vep_tile" "${record[@]}"
 grep -h "^SIGNOFF" "$out/signoff_tile.log" "$out/signoff_top.log"
 
 # =============================================================================

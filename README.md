@@ -66,7 +66,7 @@ later mean, and 123.9 ps of skew through the hierarchy) and the timing
 views' agreement with the netlist. The top's figures in the table below
 come from P19 unless another run is named.
 `signoff/pending` lists every open item with its figure. `.ci/run` with an
-empty HOME passed every lane in 11 minutes on a clean clone of commit 50630b1.
+empty HOME passed every lane in 18 minutes on a clean clone of commit f360b4a.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -202,14 +202,20 @@ a test:
 It installs what it uses, then runs `make ci` (`scripts/ci.sh`): the model's
 self-checks and a check that the generated cases are current; `signoff run
 --only lock,design,bench,coverage,mutants` at both levels; the tile flow
-through global placement with its constraint, macro and supply checks;
-`signoff run --early` on both levels; the project's floorplan and scan check,
-which must also fail on the unstitched floorplan; and the scan shift and
-four-state reset simulations of the stitched tile, each of which must also
-fail on a broken copy; the 12-tile bench (`scripts/bench12.sh`), which
-must also fail on a flipped expected bit; and the result-slice valid check
-(`scripts/slice_valid_check.sh`), which must also fail on broken tiles. A run of `.ci/run` with an empty HOME on a clean clone
-of commit 50630b1 passed every lane in 11 minutes.
+through global placement with its constraint, macro and supply checks in
+both modes, and timing views of the placed tile; the top through global
+placement on those views (without the placer's timing and routability
+passes, which take about 20 minutes there), with the same checks in both
+modes; `signoff run --early` on both placed levels; the project's floorplan
+and scan check on both levels, which must also fail on the unstitched tile
+floorplan and on the top with planted faults
+(`tests/cases/check_floorplan_bad.tcl`); the scan shift and four-state
+reset simulations of the stitched tile, each of which must also fail on a
+broken copy; the 12-tile bench (`scripts/bench12.sh`), which must also fail
+on a flipped expected bit; and the result-slice valid check
+(`scripts/slice_valid_check.sh`), which must also fail on broken tiles. A
+run of `.ci/run` with an empty HOME on a clean clone of commit f360b4a
+passed every lane in 18 minutes, beside a flow run on 8 threads.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
