@@ -124,8 +124,11 @@ a test:
   mutant as a survivor.
 - Back-to-back strips start without a drain only while the input FIFO holds
   9 rows of the next strip; it holds at most 10 waiting rows, so the margin
-  is one row (specification, section 5.3). `test=workload` streams four
-  strips back to back at 16.00 cells per 8 cycles.
+  is one row (specification, section 5.3). After a first strip of R < 9
+  rows from an empty pipeline, up to 9 - R drain slots pass at the
+  boundaries that follow, and up to 5 were seen at 12 tiles (interface
+  description, section 5.2). `test=workload` streams four strips of 32 rows
+  back to back at 16.00 cells per 8 cycles.
 - The top's clock tree reaches the tile pins at about 460 ps and the top's
   registers at about 740 ps at SS, with only the port's repeaters shared, so
   paths between the top and a tile carry on-chip variation on that much
