@@ -600,6 +600,16 @@ run.
      - 0 (router), drc pass
      - 4,503.3 (standard cells, sign-off)
      - 31,893
+   * - V1
+     - vep_tile
+     - T12 rebuilt from synthesis, views with scan enable arcs, SIGNOFF PASS
+     - +3.3
+     -
+     - +5.4
+     -
+     - passes
+     - 5,430
+     - 38,377
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),
@@ -643,3 +653,6 @@ tiles and 21 SRAMs.
   cuts for the gcell row on the input SRAMs' top edge.
 - ``p19_top_clock_trim.rst``: run P19, P17's routing through the ECO with
   the stream leaves' balance buffers trimmed.
+- ``v1_views_scan_enable.rst``: run V1, timing views with scan enable arcs,
+  both levels rebuilt on a new machine (T12 and P19 repeated), and CI with
+  the top placed.

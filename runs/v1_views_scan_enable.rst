@@ -103,3 +103,35 @@ reports 8 failures on the broken one: a channel of 9.072 um, 163 supply
 shapes on M4 or M5 outside the crossings, 322 links not straight, a cell
 in the keep-out, an output SRAM facing the die edge, one open scan input,
 chain 3 not reaching a tile, and 4,494 of 5,136 top flops on the chains.
+
+5 Top rebuild
+=============
+
+``make -j2 tile-signoff top-views`` then rebuilt the top from synthesis on
+the new tile views, 8 threads: routed at 1 h 52 min (global placement
+16.7 minutes, clock tree 8.7, global route 6.9, detailed route 69.8), the
+ECO chain in 1 h 35 min and the views in 2 minutes, 3 h 35 min in all. The
+new views and the tile pins' case analysis changed no step of the flow,
+which repeated runs P17 and P19 line for line. The figures below are read
+from the stage logs.
+
+==============================================  ==========================  ==========================
+Figure                                          P17 and P19                 Rebuild
+==============================================  ==========================  ==========================
+Tree buffers moved apart                        143 of 430                  143 of 430
+Scan hops between leaves after regroup          463                         463
+Setup after global route repair                 +2.7 ps                     +2.7 ps
+Detailed route violations by pass               16,354, 2,609, 1,876,      the same
+                                                166, 28, 8, 3, 2, 2, 0
+Clock alignment, before                         tile pins 404.4 ps, spread  the same
+                                                39.2 ps, registers 739.6 ps
+ECO first round, after hold repair              setup -11.2, hold +10.0 ps  the same, 1,960 nets
+ECO second round                                299 nets routed again       the same, setup +10.8 ps
+Flavor swaps                                    41 cells, setup +12.0 ps,   the same
+                                                hold +8.1 ps
+==============================================  ==========================  ==========================
+
+The rebuilt database is therefore P19's, and the run name P19 is kept for
+it. Its clock arrivals at SS, read with the extracted SPEF: tile clock pins
+429.9 to 469.3 ps, top register clock pins 697.2 to 827.8 ps (mean
+725.6 ps), SRAM clock pins 679.3 to 757.6 ps.
