@@ -115,21 +115,21 @@ new views and the tile pins' case analysis changed no step of the flow,
 which repeated runs P17 and P19 line for line. The figures below are read
 from the stage logs.
 
-==============================================  ==========================  ==========================
-Figure                                          P17 and P19                 Rebuild
-==============================================  ==========================  ==========================
-Tree buffers moved apart                        143 of 430                  143 of 430
-Scan hops between leaves after regroup          463                         463
-Setup after global route repair                 +2.7 ps                     +2.7 ps
-Detailed route violations by pass               16,354, 2,609, 1,876,      the same
+==============================================  ============================  ==========================
+Figure                                          P17 and P19                   Rebuild
+==============================================  ============================  ==========================
+Tree buffers moved apart                        143 of 430                    143 of 430
+Scan hops between leaves after regroup          463                           463
+Setup after global route repair                 +2.7 ps                       +2.7 ps
+Detailed route violations by pass               16,354, 2,609, 1,876,         the same
                                                 166, 28, 8, 3, 2, 2, 0
-Clock alignment, before                         tile pins 404.4 ps, spread  the same
+Clock alignment, before                         tile pins 404.4 ps, spread    the same
                                                 39.2 ps, registers 739.6 ps
-ECO first round, after hold repair              setup -11.2, hold +10.0 ps  the same, 1,960 nets
-ECO second round                                299 nets routed again       the same, setup +10.8 ps
-Flavor swaps                                    41 cells, setup +12.0 ps,   the same
+ECO first round, after hold repair              setup -11.2, hold +10.0 ps    the same, 1,960 nets
+ECO second round                                299 nets routed again         the same, setup +10.8 ps
+Flavor swaps                                    41 cells, setup +12.0 ps,     the same
                                                 hold +8.1 ps
-==============================================  ==========================  ==========================
+==============================================  ============================  ==========================
 
 The rebuilt database is therefore P19's, and the run name P19 is kept for
 it. Its clock arrivals at SS, read with the extracted SPEF: tile clock pins
