@@ -66,32 +66,35 @@ arc for a pin that case analysis holds constant. Every model therefore
 serves both modes. It carries the setup and hold of ``scan_en`` (tile:
 ``south_scan_en``) and the tile's arc from ``south_scan_en`` to
 ``north_scan_en``, and a chip applies the case analysis of its mode at the
-macro's pins. The models carry no derate and no uncertainty. Timing at the SRAM pins rests
-on the kit's typical-only SRAM view with a 10% derate, so every figure that
-includes an SRAM path is an estimate.
+macro's pins. The models carry no derate and no uncertainty. Timing at the
+SRAM pins rests on the kit's typical-only SRAM view with a 10% derate, so
+every figure that includes an SRAM path is an estimate.
 
 ``scripts/model_check.py`` compares each model with timing of the routed
 netlist and its SPEF at the model's corner, at input slews of 0 and 20 ps and
 three output loads, and allows 7 ps on every arc. The tile's models of run
-T12 miss that tolerance at every corner:
+T12 miss that tolerance at every corner, as listed below.
 
-=========  ============  =================  ================  =================
-Model      Setup, hold   Clock-to-output    Clock-to-output   Clock insertion
-                         maximum            minimum
-=========  ============  =================  ================  =================
-slow (SS)  within 7.5    -47.9 ps           +28.5 ps          equal
-typ (TT)   within 7.4    -44.4 ps           +27.9 ps          equal
-fast (FF)  within 6.7    -44.2 ps           +31.7 ps          equal
-=========  ============  =================  ================  =================
+=========  ============  =================  ================  =================  =================
+Model      Setup, hold   Clock-to-output    Clock-to-output   Scan enable        Clock insertion
+                         maximum            minimum           feed-through,
+                                                              max / min
+=========  ============  =================  ================  =================  =================
+slow (SS)  within 7.5    -47.9 ps           +28.5 ps          -25.4 / +76.7 ps   equal
+typ (TT)   within 7.4    -44.4 ps           -27.9 ps          -20.6 / +62.1 ps   equal
+fast (FF)  within 6.7    -44.2 ps           -31.7 ps          -17.6 / +52.5 ps   equal
+=========  ============  =================  ================  =================  =================
 
 A negative figure means the model is faster than the netlist. The maximum
 clock-to-output is short on outputs whose driver stands far from the pin
 (``south_fwd_out``, up to 10 fF of wire), because the model does not carry
-that wire's delay. The minimum is long because the model has one table per
-arc, written for the maximum, while the kit's pins have a range of input
-capacitance. A chip that times a tile output against its own logic should
-therefore add about 50 ps to the maximum and take 30 ps off the minimum, or
-time the netlist with its SPEF. Inside the cluster, the tile outputs drive
+that wire's delay. The minimum differs by up to 31.7 ps either way because
+the model has one table per arc, written for the maximum, while the kit's
+pins have a range of input capacitance. The feed-through of scan enable has
+one table as well, so its minimum reads up to 76.7 ps long, which matters
+only to hold in ``scan_shift``. A chip that times a tile output against its
+own logic should therefore add about 50 ps to the maximum and take 35 ps off
+the minimum, or time the netlist with its SPEF. Inside the cluster, the tile outputs drive
 neighbour tiles and the top, and the project's flat timing, which reads the
 netlists and SPEF of both levels, covers those paths.
 
@@ -154,17 +157,20 @@ registers at the port.
 ``clk`` is the only clock, ``core_clk`` in both modes: 1.0 GHz in ``func``
 and 100 MHz in ``scan_shift``. The top's tree delays its register branches
 to match the tiles' own insertion delay, so every register of the cluster
-sees about one arrival. The figures below are from run P12's tree.
+sees about one arrival. The figures below are from the routed database that
+is handed off (run P19), with its extracted parasitics at SS.
 
-============================================  ==========  =======
-Figure                                        SS          Source
-============================================  ==========  =======
-Clock port to the tile clock pins             479-496 ps  P12, clock tree stage
-Clock port to the top's register leaves       720-741 ps  P12, clock tree stage
-Tile's own insertion delay (slow view)        292 ps      T12
-Skew through the hierarchy, flat timing       98.8 ps     P10
-Skew on any tile-to-tile link, flat timing    50.6 ps     P10
-============================================  ==========  =======
+============================================  ==============  =====================
+Figure                                        SS              Source
+============================================  ==============  =====================
+Clock port to the tile clock pins             429.9-469.3 ps  P19, extracted SPEF
+Clock port to the top's register clock pins   697.2-827.8 ps  P19, extracted SPEF
+                                              (mean 725.6)
+Clock port to the SRAM clock pins             679.3-757.6 ps  P19, extracted SPEF
+Tile's own insertion delay (slow view)        292 ps          T12
+Skew through the hierarchy, flat timing       123.9 ps        P19 flat timing
+Skew on any tile-to-tile link, flat timing    48.7 ps         P19 flat timing
+============================================  ==============  =====================
 
 The constraints carry 30 ps of setup and 10 ps of hold uncertainty for the
 macro's own trees. A chip adds the jitter of its clock source and the skew of
@@ -212,6 +218,12 @@ output, so each chain inverts at every flop. Clock gates open while
 ``scan_en`` is high. The chains contain every flop of the tiles and of the
 top; the SRAMs are not on them.
 
+``scan_en`` reaches tile rows 1 to 3 through the tiles below them, 0.81 to
+0.91 ns a row at SS. The slow model therefore asks for 5.05 to 5.64 ns of
+setup and 0.44 ns of hold at the pin, against the clock port. The enable
+must be static in ``func`` and may change only between shift cycles of
+100 MHz.
+
 10 Known limitations
 ====================
 
@@ -227,8 +239,10 @@ Port registers, top            2 of 1,794 more than 50 ps from the     P19
                                mean (54.3 ps at SS)
 Clock slew at TT, top          84.8 ps on 5 register clock pins of     P19
                                one leaf, against 60 ps
-Skew through the hierarchy     123.9 ps at SS, against 100 ps          P19
-Timing views against netlist   clock-to-output up to 47.9 ps short     T12, P19
+Skew through the hierarchy     over the 100 ps limit (section 6)       P19
+Timing views against netlist   the tile's feed-through of scan enable  T12, P19
+                               76.7 ps long at its minimum, and
+                               clock-to-output up to 47.9 ps short
                                at SS (section 3); the top's minimum
                                clock tree path 288.8 ps short
 =============================  ======================================  ==========

@@ -7,13 +7,13 @@ gunma_vep,cell_area_um2,4503.3
 gunma_vep,core_area_um2,227084
 gunma_vep,die_area_um2,228932
 gunma_vep,excepted_endpoints,0
-gunma_vep,exceptions,1
+gunma_vep,exceptions,2
 gunma_vep,hold_slack_ns,0.008095
 gunma_vep,period_ns,1
 gunma_vep,power_mw,429.521
 gunma_vep,setup_slack_ns,0.012032
 gunma_vep,synth_cells,19888
-gunma_vep,timed_endpoints,44924
+gunma_vep,timed_endpoints,44940
 gunma_vep,wire_length_um,600469
 vep_tile,bench_cells_per_8_cycles,16
 vep_tile,bench_cycles,1404

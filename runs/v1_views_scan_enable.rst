@@ -135,3 +135,48 @@ The rebuilt database is therefore P19's, and the run name P19 is kept for
 it. Its clock arrivals at SS, read with the extracted SPEF: tile clock pins
 429.9 to 469.3 ps, top register clock pins 697.2 to 827.8 ps (mean
 725.6 ps), SRAM clock pins 679.3 to 757.6 ps.
+
+6 Sign-off of the top
+=====================
+
+``signoff run --record`` on the rebuilt top with the new tile views (10
+cores, 41 minutes, drc 40 of them) ends SIGNOFF OPEN with 28 checks passed
+and ``clocks`` open, as P19 did::
+
+    SIGNOFF OPEN gunma_vep (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure in ``runs/signoff.csv`` is P19's but two. Timed endpoints rose
+from 44,924 to 44,940, the 16 tile ``south_scan_en`` pins that
+``scan_shift`` now times, and exceptions from 1 to 2, the case analysis on
+those pins in ``func``. The enable's paths into the tiles in
+``scan_shift``, from the sign-off's ``sta.tsv``:
+
+=========  ==============================================  ============================================
+Corner     Setup slack                                     Hold slack
+=========  ==============================================  ============================================
+SS         +1,317.8 ps (``tile_row[3].tile_column[3]``)    +771.3 ps (``tile_row[0].tile_column[1]``)
+TT         +2,621.6 ps                                     +606.4 ps
+FF         +3,289.5 ps                                     +520.0 ps (``tile_row[0].tile_column[0]``)
+=========  ==============================================  ============================================
+
+The enable now gives the worst setup of ``scan_shift`` at SS. The clocks
+check fails on the same leaf as before (``net11023``): 54.3 ps from the
+mean at SS on ``stream_out/output_data[170]`` and 84.8 ps of clock slew at
+TT on 5 pins.
+
+7 Own checks of the top
+=======================
+
+On the rebuilt database, beside the sign-off: the floorplan check and pin
+alignment (6,612 of 6,612 links) pass, and the broken pin alignment input
+fails. The keep-out check of the abstract passes. Flat timing fails as on
+P19, with the same figures: setup -16.2 ps at SS in ``func`` on 175 port
+paths, hold +0.6 ps at FF, hierarchy skew 123.9 ps at SS
+(``collect/odd_late[81]`` to the clock pin of ``output_fifo[7].sram``),
+every link within 48.7 ps at SS and 25.6 ps at FF and holding by at least
+119.4 ps. The flat session reads the ``func`` SDC, whose new case analysis
+on the tiles' ``south_scan_en`` falls on hierarchical pins there, without a
+warning. The late tile input makes both flat checks fail as they must. The
+top's view check, on a slow view written with ``scan_en`` held, fails as
+it must and names the missing setup and hold arcs and the netlist's setup
+path into ``tile_row[3].tile_column[3].tile/south_scan_en``.
