@@ -19,54 +19,44 @@ cells and fill (grey) in the bands and channel crossings.*
 ## Status
 
 The design is **not signed off**: the tile passes, and the top ends
-SIGNOFF OPEN on one open check (run P19). The RTL and testbench are frozen at commit
-b113f9e, with the outline of specification section 9.3: tile die 100.656 x
-99.36 um, top die 451.008 x 507.6 um.
+SIGNOFF OPEN on one open check (run P19). The RTL and testbench are frozen
+at commit b113f9e, with the outline of specification section 9.3: tile die
+100.656 x 99.36 um, top die 451.008 x 507.6 um.
 
-The tile is signed off. The build machine was replaced, and both levels were
-rebuilt from the committed files. The tile's rebuild, run T12
-(`runs/p12_top_rebuild.rst`), repeated run T10 line for line, and its full
-`signoff run --record` ends SIGNOFF PASS with setup +3.3 ps and hold +5.4 ps
-at every mode and corner, and DRC, LVS, equivalence, clocks, slew, IR drop,
-gate-level simulation, coverage and mutants among its 27 passed checks. Its
-static drop is taken where the top's via stacks land on its straps, over the
-sustained part of the workload, and reads 0.34% against 0.5%. The project's
-own checks on the tile (floorplan, scan shift, reset) pass on T12's database.
-The tile's timing views miss the project's own 7 ps agreement with the
-routed netlist (`scripts/model_check.py`): clock-to-output is up to 47.9 ps
-short at SS on outputs with long wires to the pin.
+The build machine was replaced, and both levels were rebuilt from the
+committed files from an empty `build/` (`runs/v1_views_scan_enable.rst`).
+The tile repeated run T12, and its full `signoff run` ends SIGNOFF PASS
+with 28 checks passed: setup +3.3 ps and hold +5.4 ps at every mode and
+corner, and DRC, LVS, equivalence, clocks, slew, IR drop (0.34% against
+0.5%, fed where the top's via stacks land, over the sustained part of the
+workload), gate-level simulation, coverage and mutants among them. The
+project's own checks on the tile (floorplan, scan shift, reset) pass.
 
-The top is not signed off. Its current state is run P17
-(`runs/p17_top_sram_stacks.rst`): P15's flow with the corrected scan
-regrouping and SRAM grid stacks of two rows of cuts, which routed clean in
-1 h 11 min. Before its ECO, a `signoff run` of the netlist and power checks
-passed gate-level simulation and equivalence (the scan regrouping fault of
-P15 is gone) and read a static drop of 1.84% (VDD) and 1.78% (VSS) against
-2.5%. Its ECO's first round met setup, and a full `signoff run` on that
-result (section 10 of the record) passes 26 checks, among them drc, LVS,
-routing, IR drop, power, gate-level simulation, equivalence and the RTL
-match; it leaves open hold (-12.9 ps at FF on 28 endpoints), clocks (103 port
-registers more than 50 ps from the mean, clock slew 71.9 ps at TT on two
-pins) and five pins over the slew limit. Two faults of the ECO were found
-and fixed on the way: its stages read the SDC before the parasitics, so the
-port budgets counted from a register 151 ps after the mean and the ECO saw
-setup at -115.2 ps where sign-off read -17.6 ps; and its setup repair
-removed buffers under the incremental global route, which stopped with
-GRT-0703. Run P19 (`runs/p19_top_clock_trim.rst`) takes P17's routing
-through the whole ECO chain with the stream leaves' balance buffers
-trimmed. **Its full `signoff run --record` ends SIGNOFF OPEN with 28 checks
-passed**: setup (+12.0 ps at SS), hold (+8.1 ps at FF) and the slew limits
-are met in both modes at every corner, and drc, LVS, routing, IR drop
-(1.84% and 1.77%), power, gate-level simulation, equivalence and the RTL
-match pass. Only `clocks` stays open, on one clock leaf: two port registers
-lie 54.3 ps from the mean against 50 ps, and five clock pins see 84.8 ps of
-slew at TT against 60 ps. The project's own checks on P19 pass but for
-flat timing (setup -16.2 ps on port paths, whose budgets it counts from a
-later mean, and 123.9 ps of skew through the hierarchy) and the timing
-views' agreement with the netlist. The top's figures in the table below
-come from P19 unless another run is named.
-`signoff/pending` lists every open item with its figure. `.ci/run` with an
-empty HOME passed every lane in 18 minutes on a clean clone of commit f360b4a.
+The top, rebuilt from synthesis on the tile's new views, repeated runs P17
+and P19 stage by stage, so its database is run P19's
+(`runs/p19_top_clock_trim.rst`): P17's flow with SRAM grid stacks of two
+rows of cuts, routed clean, then the ECO chain with the stream leaves'
+balance buffers trimmed. **Its full `signoff run --record` ends SIGNOFF
+OPEN with 28 checks passed**: setup (+12.0 ps at SS), hold (+8.1 ps at FF)
+and the slew limits are met in both modes at every corner, scan enable into
+every tile row included (setup +1,317.8 ps at SS and hold +520.0 ps at FF
+in `scan_shift`), and drc, LVS, routing, IR drop (1.84% and 1.77%), power,
+gate-level simulation, equivalence and the RTL match pass. Only `clocks`
+stays open, on one clock leaf: two port registers lie 54.3 ps from the mean
+against 50 ps, and five clock pins see 84.8 ps of slew at TT against 60 ps.
+The project's own checks on P19 pass but for flat timing (setup -16.2 ps on
+port paths, whose budgets it counts from a later mean, and 123.9 ps of skew
+through the hierarchy) and the timing views' agreement with the netlist.
+
+Every timing view carries the arcs of scan enable: its setup and hold at
+each level, and the tile's feed-through from `south_scan_en` to
+`north_scan_en`. The views are written from the `func` constraints without
+their case analysis and serve both modes, so the top's `scan_shift`
+sign-off times the enable into every tile row. The view check fails a view
+without those arcs, as it does on a view written the old way at either
+level. `signoff/pending` lists every open item with its figure. `.ci/run`
+with an empty HOME passed every lane in 18 minutes on a clean clone of
+commit f360b4a.
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -90,9 +80,10 @@ behind them (`runs/`).
 | SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P8 |
 | IR drop, tile | 0.5% | 0.34%, fed at the top's 758 stacks over the sustained window (17.71 mW) | T12 sign-off |
 | DRC, LVS, tile | clean | pass | T12 sign-off |
-| Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps; top: setup and hold within 6.2 ps, clock-to-output -24.2 and +38.8 ps, minimum clock tree path 288.8 ps short | T12, P19, `scripts/model_check.py` |
+| Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: scan enable feed-through 76.7 ps long at its minimum, clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps; top, on its views without scan enable arcs: setup and hold within 6.2 ps, clock-to-output -24.2 and +38.8 ps, minimum clock tree path 288.8 ps short | T12, P19, `scripts/model_check.py` |
+| Views carry scan enable | setup and hold of the enable, tile feed-through | present at every corner of both levels; a view written with the enable held fails the check | T12, P19, `tests/cases/model_check_held_enable.sh` |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T12, P19 |
-| Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner; flat timing of the cluster setup -16.2 ps on port paths (budgets counted from a mean that takes in the tile flops, 28 ps later), hold +0.6 ps | P19 sign-off, P19 flat timing |
+| Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner (scan enable into the tiles in `scan_shift`: +1,317.8 ps at SS, +520.0 ps hold at FF); flat timing of the cluster setup -16.2 ps on port paths (budgets counted from a mean that takes in the tile flops, 28 ps later), hold +0.6 ps | P19 sign-off, P19 flat timing |
 | Skew through the hierarchy | 100 ps | 123.9 ps at SS, from a `collect` register to the clock pin of `output_fifo[7].sram` | P19 flat timing |
 | Skew on tile-to-tile links | 100 ps | 48.7 ps at SS, 25.6 ps at FF; every link holds by at least 119.4 ps at FF | P19 flat timing |
 | Pin alignment | every link straight on one track | 6,612 of 6,612 | P19 |
@@ -224,15 +215,15 @@ passed every lane in 18 minutes, beside a flow run on 8 threads.
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
 project's own checks (`scripts/signoff.sh`): floorplan, utilization, keep-out,
 layers and SLVT share, pin alignment, flat timing of the cluster with link and
-hierarchy skew, scan shift and reset simulations, each with a broken input
-that must fail. It takes about six to seven hours on 15 cores and has not yet been run from
-start to end. The
-measured parts, all on 8 threads: the tile's hand-off 72 minutes (run T12),
-the top's flow to its routed database about 2 hours (run P17: detailed
-route 71 minutes; P15 took 2 hours 45 minutes with 114 minutes of detailed
-route), the top's ECO chain 1 hour 51 minutes (run P19, beside other runs),
-and the top's full sign-off 1 hour 13 minutes with drc on 6 cores (run P17
-after the ECO's first round).
+hierarchy skew, scan shift and reset simulations and the timing view check,
+each with a broken input that must fail. Its parts were run in that order from an empty `build/` on
+a new machine (run V1), the flows on 8 threads: the tile's hand-off 76
+minutes; the top's flow, ECO chain and views 3 hours 35 minutes (routed
+after 1 h 52 min, ECO chain 1 h 35 min), beside the tile's sign-off (30
+minutes on 6 cores); then the top's full sign-off, 41 minutes on 10 cores
+(drc 40), beside the project's own checks. That is about 5 h 40 min in
+all. `make signoff` as one command, which runs the own checks after the
+top's sign-off, has not been run.
 
 ## Tools
 
