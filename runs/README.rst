@@ -610,6 +610,16 @@ run.
      - passes
      - 5,430
      - 38,377
+   * - V1
+     - gunma_vep
+     - P19 rebuilt from synthesis on the new tile views (stage by stage the same), full sign-off run (SIGNOFF OPEN, clocks)
+     - +12.0
+     - 0
+     - +8.1
+     - 0
+     - 0 (router), drc pass
+     - 4,503.3 (standard cells, sign-off)
+     - 31,893
 
 Hold misses before the clock tree are expected: the tile's link inputs carry
 85 ps of hold margin at FF (*gunma-vep viscoelastic propagator*, section 11.2),

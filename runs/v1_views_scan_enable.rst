@@ -134,7 +134,10 @@ Flavor swaps                                    41 cells, setup +12.0 ps,     th
 The rebuilt database is therefore P19's, and the run name P19 is kept for
 it. Its clock arrivals at SS, read with the extracted SPEF: tile clock pins
 429.9 to 469.3 ps, top register clock pins 697.2 to 827.8 ps (mean
-725.6 ps), SRAM clock pins 679.3 to 757.6 ps.
+725.6 ps), SRAM clock pins 679.3 to 757.6 ps. The layout is P19's.
+
+.. image:: img/gunma_vep_p19.png
+   :width: 450
 
 6 Sign-off of the top
 =====================
