@@ -183,3 +183,21 @@ warning. The late tile input makes both flat checks fail as they must. The
 top's view check, on a slow view written with ``scan_en`` held, fails as
 it must and names the missing setup and hold arcs and the netlist's setup
 path into ``tile_row[3].tile_column[3].tile/south_scan_en``.
+
+The scan shift simulation of the top (8 chains through the tiles) and its
+four-state reset simulation pass. The top's view check on the new views
+fails as on P19, with the same figures: setup and hold within 6.2 ps,
+clock-to-output -24.2 and +38.8 ps at SS, and a minimum clock tree path
+288.8 ps under the netlist's. The arcs of ``scan_en`` agree within 5.3 ps
+(setup 5,053.8 and 5,635.8 ps into ``tile_row[3].tile_column[3]``, hold
+440.5 and 389.8 ps, at SS).
+
+8 Not run
+=========
+
+``make signoff`` was not run as one command. Its targets ran in its order
+(``make tile-handoff``, then ``make -j2 tile-signoff top-views``), and the
+steps of ``scripts/signoff.sh`` ran by hand, the top's sign-off on 10
+cores beside the own checks. The tile's view check was run on the new views
+only; the top's flat timing and view check ran on the rebuilt database,
+not on the lost P19 one, which they match stage by stage.

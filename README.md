@@ -55,8 +55,8 @@ their case analysis and serve both modes, so the top's `scan_shift`
 sign-off times the enable into every tile row. The view check fails a view
 without those arcs, as it does on a view written the old way at either
 level. `signoff/pending` lists every open item with its figure. `.ci/run`
-with an empty HOME passed every lane in 18 minutes on a clean clone of
-commit f360b4a.
+with an empty HOME passed every lane on a clean clone of commit 12329b0
+(see Test command).
 
 The targets and the measured results are listed below. Figures name the run
 behind them (`runs/`).
@@ -80,7 +80,7 @@ behind them (`runs/`).
 | SLVT share | at most 28% per level | tile 1.0%, top 2.3% | T10, P8 |
 | IR drop, tile | 0.5% | 0.34%, fed at the top's 758 stacks over the sustained window (17.71 mW) | T12 sign-off |
 | DRC, LVS, tile | clean | pass | T12 sign-off |
-| Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: scan enable feed-through 76.7 ps long at its minimum, clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps; top, on its views without scan enable arcs: setup and hold within 6.2 ps, clock-to-output -24.2 and +38.8 ps, minimum clock tree path 288.8 ps short | T12, P19, `scripts/model_check.py` |
+| Timing views against the routed netlist | within 7 ps on every arc (own tolerance) | tile: scan enable feed-through 76.7 ps long at its minimum, clock-to-output up to 47.9 ps short and 28.5 ps long at SS, setup and hold within 7.5 ps; top: setup and hold within 6.2 ps (scan enable within 5.3 ps), clock-to-output -24.2 and +38.8 ps, minimum clock tree path 288.8 ps short | T12, P19, `scripts/model_check.py` |
 | Views carry scan enable | setup and hold of the enable, tile feed-through | present at every corner of both levels; a view written with the enable held fails the check | T12, P19, `tests/cases/model_check_held_enable.sh` |
 | Scan shift and reset simulation | pass | pass: tile 4 chains of 1,136 to 1,137 flops, top 8 chains of 9,734 to 9,738 | T12, P19 |
 | Routed setup and hold, top | 0 | setup +12.0 ps at SS, hold +8.1 ps at FF, met in both modes at every corner (scan enable into the tiles in `scan_shift`: +1,317.8 ps at SS, +520.0 ps hold at FF); flat timing of the cluster setup -16.2 ps on port paths (budgets counted from a mean that takes in the tile flops, 28 ps later), hold +0.6 ps | P19 sign-off, P19 flat timing |
@@ -208,8 +208,9 @@ reset simulations of the stitched tile, each of which must also fail on a
 broken copy; the 12-tile bench (`scripts/bench12.sh`), which must also fail
 on a flipped expected bit; and the result-slice valid check
 (`scripts/slice_valid_check.sh`), which must also fail on broken tiles. A
-run of `.ci/run` with an empty HOME on a clean clone of commit f360b4a
-passed every lane in 18 minutes, beside a flow run on 8 threads.
+run of `.ci/run` with an empty HOME on a clean clone of commit 12329b0
+passed every lane in 15 minutes, beside other checks on 4 cores; on commit
+f360b4a, beside a flow run on 8 threads, it took 18 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views (`make
 handoff`, in `build/handoff/`), then runs `signoff run` at both levels and the
